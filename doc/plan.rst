@@ -1,0 +1,216 @@
+Jambolan-MCC plan
+=================
+
+Jambolan-MCC is the memory-consistency checker slice of the prover accelerator, built as an ASAP7 hard macro clocked at 1,066 MHz (938 ps) from the LPDDR5X controller's command clock. This note is the specification of its implementation: units, pipeline, register file, schedules, memories, clocks, floorplan and budgets. What is seen at the ports is in the interface note (doc/interface.rst), which this note does not repeat.
+
+Units
+-----
+
+The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports.
+
+===============  =====================================================================  ==============
+module           contents                                                               cells (est.)
+===============  =====================================================================  ==============
+mcc_reset        reset synchronizer (``mcc_sync``), core and port reset stages           small
+mcc_decoder      record input buffer at the pins, opcode decode, field checks, CFG      2,500
+                 coefficient register
+mcc_access       page state, SRAM read-modify-write, timestamp compare, load and        3,000
+                 sweep word traffic, staging queue of pairs
+mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read       2,000
+                 multiplexer and read register
+mcc_stream       load stream input and header match, sweep and product output           2,500
+                 buffers at the pins, product capture and status
+mcc_lane         Montgomery multiply-accumulate lane, eight stages                      8,000 each
+mcc_regfile      48 x 31 bits, 2·LANES read and LANES write ports                       15,000
+mcc_sequencer    modulo-scheduled issue from static tables, staging registers           3,000
+mcc_clock_gate   wrapper around the kit's ICG cell                                       1 cell
+mcc_sync         two-stage synchronizer                                                  2 flops
+mcc_sram         one bank, ``fakeram_256x64`` behind its own clock gate                  macro
+===============  =====================================================================  ==============
+
+Resets
+------
+
+``rst_n`` goes through the two stages of ``mcc_sync`` (s1, s2). A third flop s3 gives the core reset ``core_rst_n`` and a fourth s4 follows s3. The handshake flops (``rec_ready``, ``pld_ready``, ``swp_valid``, ``prd_valid``) take ``port_rst_n = s2 & s4``, so they fall one edge before the core is reset and rise one edge after it leaves reset. Every other flop with a reset takes ``core_rst_n``. All resets are synchronous, because no ASAP7 scan flop has an asynchronous reset. In test mode both resets are ``rst_n`` itself. A clock gate in front of flops that have a reset is enabled while ``core_rst_n`` is low, so that the reset reaches them. Register file entries, pipeline data and SRAM contents have no reset.
+
+Arithmetic
+----------
+
+p = 2^31 - 2^27 + 1 and MontMul(x, y) = x·y·2^-32 mod p for x, y below 2^31, with a result below p. Because p = 15·2^27 + 1, -p^-1 mod 2^32 = 15·2^27 - 1, so both reduction products are shifts and adds and only the 31 x 31 product needs an array.
+
+- β and the products R, W and Q are kept in Montgomery form (x·2^32 mod p).
+- The powers of γ are kept one scale higher, G_k = γ^k·2^64 mod p (k = 1, 2, 3), so that MontMul(G_k, x) of a plain record field x is already in Montgomery form.
+- A plain field x enters Montgomery form as MontMul(x, C) with the constant C = 2^64 mod p = 0x45DD_DDE3.
+- One in Montgomery form is MontMul(C, 1) and zero is MontMul(C, 0).
+- A product leaves as MontMul(P_i, 1), which is canonical and plain.
+
+A tuple (a, v_lo, v_hi, t) becomes the four coefficients of d = β - f as four chains, one per coefficient i:
+
+    d_0 = β_0 - MontMul(C, a) - MontMul(G1_0, v_lo) - MontMul(G2_0, v_hi) - MontMul(G3_0, t)
+    d_i = β_i - MontMul(G1_i, v_lo) - MontMul(G2_i, v_hi) - MontMul(G3_i, t)      (i = 1, 2, 3)
+
+That is 13 MontMuls a tuple. The address is folded into the d_0 chain of each tuple, which costs one more MontMul an access than a shared term but needs no register file entry and no extra dependency.
+
+A product step P ← P·d is the schoolbook 4 x 4 product with x^4 = 11. Coefficient k is the chain over i + j ≡ k (mod 4) of MontMul(P_i, d_j), and each of its terms with i + j ≥ 4 is multiplied by 11 in the lane. The chains for coefficients 0 to 3 hold 3, 2, 1 and 0 such terms, six in all. A step is 16 MontMuls.
+
+===================================  ========  ===============
+work                                 MontMuls  slots at 3 lanes
+===================================  ========  ===============
+one access (two tuples, two steps)   58        60 in 20 cycles
+two load or sweep words              58        60 in 20 cycles
+===================================  ========  ===============
+
+Both kinds of work therefore use one schedule, a *pair iteration*: two tuples folded into two accumulators X0 and X1, every 60/LANES cycles.
+
+=========  ================  =====  =====
+mode       tuple 0 / tuple 1 X0     X1
+=========  ================  =====  =====
+ACCESS     old / new         R      W
+LOAD       word 2k / 2k + 1  W      Q
+SWEEP      word 2k / 2k + 1  R      Q
+=========  ================  =====  =====
+
+A step's four chains close about 16 cycles after the step begins, which fits one step per accumulator per iteration. In a load or sweep the second word of each pair goes to the partial product Q, so each accumulator still sees one step an iteration. At the end of the load Q is multiplied into W and set back to one. At the end of the sweep it is multiplied into R.
+
+Lane pipeline
+-------------
+
+=====  ===========================================================================
+stage  work
+=====  ===========================================================================
+R      register file read (the sequencer's issue register drives the read addresses)
+M1     31 x 31 partial products and compression
+M2     final 62-bit add
+M3     Montgomery reduction, first half
+M4     reduction, second half, conditional subtract
+A1     optional x11 and its reduction mod p
+A2     accumulate: addend (zero, the lane accumulator, or an entry read with the
+       operands) plus or minus the product, mod p
+W      the accumulator drives the lane's write port
+=====  ===========================================================================
+
+An operation issued in cycle c is in W in cycle c + 7, and the entry's flops take the result at the end of that cycle. Any port reads the new value in cycle c + 8, so no bypass multiplexer is needed and operand read to write-back is exactly 8 cycles. The accumulator loop is inside A2, so a chain of four operations issues in four consecutive cycles on one lane. An entry read as addend uses the lane's second read port, so it is only allowed when operand B comes from the staging registers.
+
+Register file
+-------------
+
+=========  ==========================================================
+entries    contents
+=========  ==========================================================
+0 to 3     β0 to β3, Montgomery form
+4 to 7     G1 coefficients 0 to 3
+8 to 11    G2
+12 to 15   G3
+16 to 19   R
+20 to 23   W
+24 to 27   Q
+28 to 46   temporaries, allocated by the schedule generator
+47         C = 2^64 mod p, read only, no flops
+=========  ==========================================================
+
+Each of entries 0 to 46 has its own clock gate, enabled when any write port addresses it. Two ports never write one entry in the same cycle.
+
+Schedules
+---------
+
+The sequencer issues from static modulo schedules. Each kind of work has a table, for each lane count, that gives each lane's operation in each cycle of the interval together with the iteration (stage) it belongs to. The tables are written by a committed generator, which also checks read and write ports, register file entries and their lifetimes across overlapping iterations, the 8-cycle recurrence, that no coefficient of R, W or Q is overwritten before the last read of its old value, and that the x11 flags fall exactly on the terms with i + j ≥ 4.
+
+=========  ===========================================================  ================
+kind       work                                                         interval
+=========  ===========================================================  ================
+PAIR       two tuples and two steps (ACCESS, LOAD, SWEEP)               60/LANES cycles
+CFG_BETA   β_i = MontMul(β_i, C)                                        one shot
+CFG_GAMMA  Gm = MontMul(γ, C), G1 = MontMul(Gm, C), G2 = Gm·G1,         one shot
+           G3 = Gm·G2 (Gm in temporaries)
+OPEN       R, W and Q set to one                                        one shot
+LOAD_END   W ← W·Q, then Q set to one                                   one shot
+CLOSE_END  R ← R·Q, then MontMul(R_i, 1) and MontMul(W_i, 1) captured   one shot
+           by the product engine, tags 0 to 7
+=========  ===========================================================  ================
+
+Staging
+-------
+
+Operand B of an operation comes from the register file or from the sequencer's staging registers. The staging registers hold the current iterations' pairs and the CFG coefficients.
+
+====  ====================================
+code  operand B
+====  ====================================
+0     register file, the lane's port B
+1     a0
+2     lo0
+3     hi0
+4     t0
+5     a1
+6     lo1
+7     hi1
+8     t1
+9     constant 0
+10    constant 1
+11    CFG coefficient 0
+12    CFG coefficient 1
+13    CFG coefficient 2
+14    CFG coefficient 3
+====  ====================================
+
+Internal interfaces
+-------------------
+
+The pair queue in ``mcc_access`` feeds the sequencer. A pair is 154 bits:
+
+==========  ==============================================================
+bits        field
+==========  ==============================================================
+[29:0]      a0, the address of tuple 0. a1 is a0 in ACCESS and a0 | 1 in
+            LOAD and SWEEP
+[45:30]     lo0
+[61:46]     hi0
+[91:62]     t0
+[107:92]    lo1
+[123:108]   hi1
+[153:124]   t1
+==========  ==============================================================
+
+``mcc_sequencer`` ports toward the control side:
+
+==============  =====  ===  ==============================================================
+port            width  dir  use
+==============  =====  ===  ==============================================================
+cmd_valid       1      in   one-shot command
+cmd_kind        3      in   0 CFG_BETA, 1 CFG_GAMMA, 2 OPEN, 3 LOAD_END, 4 CLOSE_END
+cmd_ready       1      out  high only while idle, a command is taken on valid and ready
+pair_mode       2      in   0 none, 1 LOAD, 2 ACCESS, 3 SWEEP; changed only while idle
+pair_valid      1      in   head of the pair queue
+pair_data       154    in
+pair_ready      1      out  pops the queue when an iteration starts
+idle            1      out  registered, no command or iteration in flight
+cfg_coef        124    in   CFG coefficients, stable while a CFG command runs
+==============  =====  ===  ==============================================================
+
+``mcc_sequencer`` ports toward the register file and lanes (arrays indexed by lane l; read ports 2l and 2l + 1 belong to lane l). All are driven from the sequencer's issue register.
+
+==============  =================  ===  ======================================================
+port            width              dir  use
+==============  =================  ===  ======================================================
+rd_addr         [2·LANES][6]       out  register file read addresses
+iss_valid       [LANES]            out  an operation is in R
+iss_b_stage     [LANES]            out  operand B from iss_value, not from port B
+iss_value       [LANES][31]        out  staging value for operand B
+iss_addend      [LANES][2]         out  0 zero, 1 lane accumulator, 2 port B
+iss_sub         [LANES]            out  subtract the product from the addend
+iss_x11         [LANES]            out  multiply the product by 11 first
+iss_wb          [LANES]            out  write the result back
+iss_wb_addr     [LANES][6]         out  entry to write
+iss_tag         [LANES][4]         out  bit 3: capture the result, bits 2:0: its index
+==============  =================  ===  ======================================================
+
+``mcc_regfile``: ``rd_addr [2·LANES][6]`` in, ``rd_data [2·LANES][31]`` out (combinational from the addresses), ``wr_en [LANES]``, ``wr_addr [LANES][6]``, ``wr_data [LANES][31]`` in.
+
+``mcc_lane``: the ``iss_*`` signals of its lane and ``rd_a``, ``rd_b`` (its two read ports) in; ``wb_en``, ``wb_addr [6]``, ``wb_data [31]`` and ``wb_tag [4]`` out, from its W stage. ``wb_*`` drive the lane's write port and, with ``wb_tag``, the product capture in ``mcc_stream``.
+
+Every unit has ``clk``, ``core_rst_n`` and ``scan_en`` (the clock gates' test enable). Units with handshake flops at the pins also have ``port_rst_n``.
+
+Memories
+--------
+
+Eight ``fakeram_256x64`` macros (16.72 x 42 um, single port, pins on the left edge on M4, 218 ps clock to output, typical view only) hold the page. Bank = word index [10:8], row = [7:0]. A stored word is v_lo [15:0], v_hi [31:16], t [61:32] and zeros in [63:62]. The bank row shares one registered address, write-data and enable bus, and one read register after the bank multiplexer, so a read takes two cycles from the address register. Each bank has its own clock gate, enabled by its chip enable, because the Liberty view charges 1.345 pJ on every clock edge whether or not the bank is enabled. The macro's output is unknown after a cycle without chip enable, so the read register loads only in the cycle after a read. Accesses are serialized, one read-modify-write at a time, so a later access to the same address always reads what the earlier one wrote.
