@@ -8,7 +8,7 @@ This note gives what can be seen at the ports. It is complete enough to build a 
 Ports
 -----
 
-Every input is registered at its pin and every output comes straight from a flip-flop, except ``swp_ready`` and ``prd_ready``. Those two drive the enables of a two-entry output buffer at their own pins, because a registered ready would arrive one cycle after the transfer it controls.
+Every stream input is registered at its pin and every output comes straight from a flip-flop, except ``swp_ready`` and ``prd_ready``. Those two drive the enables of a two-entry output buffer at their own pins, because a registered ready would arrive one cycle after the transfer it controls.
 
 ============  =====  ===  ==========================================================
 port          width  dir  use
@@ -33,7 +33,7 @@ scan_in       8      in   scan chain inputs
 scan_out      8      out  scan chain outputs
 ============  =====  ===  ==========================================================
 
-Every stream is valid/ready. A beat is transferred on a rising edge of ``clk`` at which both valid and ready are high. A source never withdraws valid or changes its data before the transfer. The block's own outputs keep this rule, and the block expects it of its partners. The block never waits for ready before raising valid, and the partners must not wait for valid before raising ready.
+Every stream is valid/ready. A beat is transferred on a rising edge of ``clk`` at which both valid and ready are high. A source never withdraws valid or changes its data before the transfer. The block's own outputs keep this rule, except that a reset of the block withdraws ``swp_valid`` and ``prd_valid`` (see Reset), and the block expects it of its partners. The block never waits for ready before raising valid, and the partners must not wait for valid before raising ready.
 
 Arithmetic
 ----------
@@ -82,7 +82,7 @@ The header beat has the first mark set, the last mark clear, the page number in 
 Product stream
 --------------
 
-Each closed page gives six beats on the product stream: the header beat with the page number, the read-set product R in two beats, the write-set product W in two beats, and the status beat.
+Each closed page gives six beats on the product stream: the header beat with the page number (laid out as on the sweep stream), the read-set product R in two beats, the write-set product W in two beats, and the status beat.
 
 ====  ===================  ================  ========  =======
 beat  contents             bits [61:31]      [62]      [63]
@@ -123,7 +123,7 @@ The block has three page states: idle, open and closing. It leaves reset idle, w
 - **CFG_BETA, CFG_GAMMA in idle.** The challenge is taken and converted. Records that follow wait until the conversion is done. A challenge stays set until the next reset, and a new CFG of the same kind replaces it.
 - **OPEN n in idle.** R and W are set to 1, and the block waits on the load stream for a header beat with page number n. Every beat before it is dropped and counted. The next 2,048 beats are the page's words. Each is stored and the tuple (n·2,048 + i, v_lo, v_hi, t) is folded into W. The block then moves to open. No record is taken from the OPEN until the load has been folded, so the record after OPEN always sees the loaded page.
 - **ACCESS in open, to the open page.** The stored word (v_old, t_old) is read. The access is a violation when t_old ≥ t. The new value and timestamp are then stored, whether or not there was a violation. The tuple (a, v_old, t_old) is folded into R and (a, v, t) into W.
-- **CLOSE in open.** The block finishes the accesses in flight and moves to closing. It sends the header with the page number on the sweep stream, then reads the 2,048 words in order, sends each one and folds (n·2,048 + i, v_lo, v_hi, t) into R. It then sends the six product beats and returns to idle.
+- **CLOSE in open.** The block finishes the accesses in flight and moves to closing. It sends the header with the page number on the sweep stream, then reads the 2,048 words in order, sends each one and folds (n·2,048 + i, v_lo, v_hi, t) into R. It then sends the six product beats and returns to idle when the status beat has been taken. The two streams are independent, so the product page can be offered while the last sweep words still wait for ``swp_ready``.
 
 Throughput
 ----------
@@ -184,6 +184,6 @@ ready and valid outputs may rise            after r5
 first transfer                              r6
 ==========================================  =======================================
 
-The minimum reset is 8 cycles of ``clk``: ``rst_n`` must be sampled low on 8 consecutive rising edges. A transfer completes only on an edge at which both the port and the logic behind it are out of reset.
+The minimum reset is 8 cycles of ``clk``: ``rst_n`` must be sampled low on 8 consecutive rising edges. A transfer completes only on an edge at which the logic behind the port is out of reset, so the last one is at e3 and the first at r6. ``swp_valid`` and ``prd_valid`` fall after e3 whether or not their beat was taken, and a beat that was not taken is never sent.
 
 A reset of the block alone (the partners not reset) discards the open page, the accesses in flight, a half-sent sweep or product page, both challenges, and every count and flag. The SRAM contents are kept but are never read before the next load overwrites them. After the reset the block is idle with no challenge set. The partners must send both challenges again before the next OPEN, or the page is flagged NO_CHALLENGE. A load page that was cut short is dropped beat by beat until the header of the next OPEN's page arrives. A sweep or product page that was cut short is not finished. The next one starts with its own header, whose page number tells the staging buffer which page it belongs to.

@@ -214,3 +214,76 @@ Memories
 --------
 
 Eight ``fakeram_256x64`` macros (16.72 x 42 um, single port, pins on the left edge on M4, 218 ps clock to output, typical view only) hold the page. Bank = word index [10:8], row = [7:0]. A stored word is v_lo [15:0], v_hi [31:16], t [61:32] and zeros in [63:62]. The bank row shares one registered address, write-data and enable bus, and one read register after the bank multiplexer, so a read takes two cycles from the address register. Each bank has its own clock gate, enabled by its chip enable, because the Liberty view charges 1.345 pJ on every clock edge whether or not the bank is enabled. The macro's output is unknown after a cycle without chip enable, so the read register loads only in the cycle after a read. Accesses are serialized, one read-modify-write at a time, so a later access to the same address always reads what the earlier one wrote.
+
+The SRAM has only a typical timing view and a typical energy figure. Every SRAM path slack, the SRAM share of power and the IR drop that rests on it are therefore estimates, and the sign-off corners apply a 10% derate to the macros.
+
+Floorplan
+---------
+
+The outline is a strip about 7:1 with its long edges north and south, between the trace generator to the north and the page-staging buffer to the south. It is sized from the first synthesis so that standard cells and macros fill 53% of the core. With the plan's 52,000 cells at about 0.12 um2 each (6,200 um2) and eight macros of 702 um2 (5,620 um2), the core is about 22,300 um2, or about 395 x 56 um. The exact figures of the first synthesis and the die outline are recorded in the run table and frozen at RTL freeze. A lane count of 4 adds about 12,000 cells and would raise the utilization to about 60% in an outline sized for 3, so LANES is settled at the first synthesis, before the outline freezes.
+
+============  ==================================================================================
+x range       contents
+============  ==================================================================================
+west part     the eight banks as four mirrored pairs, upright (42 um tall), flush with the south
+              core edge, pins facing a 14 um channel inside each pair; the decoder under the record
+              pins in the rows above the macros; the access, bank bus and load and sweep logic in
+              those rows and the channels
+east part     the sequencer and pair queue at the west end, then lane 0, the register file,
+              lane 1 and lane 2 (lane 3 east of it at four lanes), with the product engine along
+              the south edge
+============  ==================================================================================
+
+Each macro pair takes 2 x 16.72 + 14 = 47.4 um, so the bank row is about 190 um long and leaves about 14 um of rows above the macros at a 56 um core height. Standard cells in that band and in the channels carry the control side, which is small (about 8,000 cells), so the east part holds the compute core at a lower density. The register file gets a partial placement blockage that caps it near 50%, and the channels get soft blockages at their mouths so that the placer does not crowd the macro pins.
+
+==========  ======  =============================================================
+pins        edge    placement
+==========  ======  =============================================================
+rec_*       north   over the decoder, in the west part
+pld_*       south   under the banks, in gaps between macro pairs
+swp_*       south   under the banks, next to the load pins
+prd_*       south   under the register file
+clk, rst_n  west    middle of the edge
+scan_*,     west    beside the clock
+test_mode
+==========  ======  =============================================================
+
+Each stream's ready or valid pin sits inside its own data pins so that the ready fan-out to the output buffer stays short.
+
+Clocks and constraints
+----------------------
+
+One clock, ``clk``, enters on the west edge. The tree runs east along the strip on M5 to M7, with a double-spacing rule on the trunk, and is built to about 300 ps of insertion and 30 ps of skew at the slow corner. The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards, so that the macros are clocked with the flops around them.
+
+============  ========  ==========================================================
+mode          period    settings
+============  ========  ==========================================================
+func          938 ps    ``scan_en`` and ``test_mode`` low by case analysis
+shift         10 ns     ``scan_en`` and ``test_mode`` high by case analysis
+============  ========  ==========================================================
+
+Both modes use 28 ps setup and 8 ps hold uncertainty and 5% early and late derates on cells and nets, and 10% on the SRAMs. Port delays count from the mean clock arrival at the registers. External drivers are ``BUFx4_ASAP7_75t_L`` and loads are 10 fF north and 15 fF south.
+
+=====================  ==================  =======================================
+path                   budget inside (ps)  note
+=====================  ==================  =======================================
+record input to flop   535                 938 - 375 - 28
+flop to record output  535
+south input to flop    441                 938 - 469 - 28, includes the ready fan-out
+flop to south output   441
+register file read     about 450 logic     address register to lane operand register,
+                       and 100 wire        200 ps of wire to the farthest lane
+SRAM read              240 + 150 wire      clock to output (derated) and the bank mux
+=====================  ==================  =======================================
+
+The register file's read and write-back paths form their own path group (``regfile``), with no multicycle or false path, and its worst slack is reported at every stage. ``rst_n`` has no port budget because it is asynchronous at the pin. It is bounded by a maximum delay to the synchronizer's first stage and has no hold check. LVT cells come first and SLVT cells are allowed on at most 35% of the cells.
+
+Power grid
+----------
+
+The standard-cell rows have M1 and M2 rails. The grid straps are on M8 and M9 only, so that M1 to M7 stay free for signals, and via stacks join the straps to the rails. The macros' M4 supply pins are joined by a macro grid. The block's supply pins are its M9 straps. The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
+
+Scan
+----
+
+Every flop becomes an ``SDFH`` scan flop after synthesis. The flops are stitched by location into 8 chains of equal length between ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` as the shift enable. No chain starts or ends on a synchronizer's first stage. In test mode the reset synchronizer is bypassed and every clock gate is forced open by ``scan_en``. The 4 handshake flops are never behind a clock gate, so that the port reset clears them on the edge it is sampled.
