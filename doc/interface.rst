@@ -186,4 +186,4 @@ first transfer                              r6
 
 The minimum reset is 8 cycles of ``clk``: ``rst_n`` must be sampled low on 8 consecutive rising edges. A transfer completes only on an edge at which the logic behind the port is out of reset, so the last one is at e3 and the first at r6. ``swp_valid`` and ``prd_valid`` fall after e3 whether or not their beat was taken, and a beat that was not taken is never sent.
 
-A reset of the block alone (the partners not reset) discards the open page, the accesses in flight, a half-sent sweep or product page, both challenges, and every count and flag. The SRAM contents are kept but are never read before the next load overwrites them. After the reset the block is idle with no challenge set. The partners must send both challenges again before the next OPEN, or the page is flagged NO_CHALLENGE. A load page that was cut short is dropped beat by beat until the header of the next OPEN's page arrives. A sweep or product page that was cut short is not finished. The next one starts with its own header, whose page number tells the staging buffer which page it belongs to.
+A reset of the block alone (the partners not reset) discards the open page, the accesses in flight, a half-sent sweep or product page, both challenges, and every count and flag. The SRAM contents are kept but are never read before the next load overwrites them. After the reset the block is idle with no challenge set. The partners must send both challenges again before the next OPEN, or the page is flagged NO_CHALLENGE. A load page that was cut short is dropped beat by beat until the header of the next OPEN's page arrives. A sweep or product page that was cut short is not finished. The next one starts with its own header, whose page number tells the staging buffer which page it belongs to. Because the two south output streams are independent, a reset can also cut the last sweep words of a page whose product page was already sent complete, and the staging buffer must accept that.

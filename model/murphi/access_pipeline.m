@@ -1,5 +1,3 @@
--- ACCESS read-modify-write pipeline of an open page, one rule per clock edge.
-
 const
   QUEUE_DEPTH: 2;    -- staging queue of pairs, cut from the RTL depth
   TAG_COUNT: 8;      -- more than the accesses that can be in flight at once
@@ -38,9 +36,7 @@ type
 
 var
   -- TRACE GENERATOR
-  rec_valid: boolean;
-  rec_data: Access;
-  next_tag: Tag;
+  next_tag: Tag;      -- tag of the next record taken at the pins
 
   -- DECODER
   rec_ready: boolean;
@@ -61,7 +57,6 @@ var
   -- STAGING QUEUE AND SEQUENCER
   queue: array [0..QUEUE_DEPTH - 1] of Pair;
   queue_count: QueueCount;
-  expected_tag: Tag;
 
   -- REFERENCE
   reference: array [Address] of Word; -- last word written in arrival order
@@ -76,6 +71,16 @@ begin
   if write_slot.valid then count := count + 1; endif;
   if count > 2 then error "more than two accesses in the access unit"; endif;
   return count;
+end;
+
+-- Tags count from the oldest access not yet at the sequencer, which is
+-- always tag 0. They are renumbered at every pop to keep the state space
+-- free of a rotating counter.
+procedure renumber(var slot: Slot);
+begin
+  if slot.valid then
+    slot.access.tag := slot.access.tag - 1;
+  endif;
 end;
 
 procedure empty(var slot: Slot);
@@ -93,8 +98,6 @@ startstate "page loaded"
   memory[1].value := value1;
   memory[1].stamp := stamp1;
   reference := memory;
-  rec_valid := false;
-  undefine rec_data;
   next_tag := 0;
   rec_ready := false;
   undefine buffer;
@@ -107,12 +110,13 @@ startstate "page loaded"
   undefine read_register;
   undefine queue;
   queue_count := 0;
-  expected_tag := 0;
 endstartstate;
 endruleset;
 
 -- CLOCK EDGE
 
+-- The trace generator's record is chosen at the transfer. That covers every
+-- value it could hold while waiting, because only the transfer samples it.
 ruleset valid: boolean; address: Address; value: Value; stamp: Stamp; pop: boolean do
 rule "clock"
   true
@@ -129,7 +133,7 @@ begin
   -- reads the values of the cycle that ends at this edge.
 
   -- Handshakes on this edge
-  transfer := rec_valid & rec_ready;
+  transfer := valid & rec_ready;
   popped := pop & queue_count > 0;
   unpushed := (read_slot.valid ? 1 : 0) + (wait_slot.valid ? 1 : 0) + (compare_slot.valid ? 1 : 0);
 
@@ -143,10 +147,9 @@ begin
 
   -- Sequencer pops the head pair
   if popped then
-    if queue[0].tag != expected_tag then
+    if queue[0].tag != 0 then
       error "pair reached the sequencer out of arrival order";
     endif;
-    expected_tag := (expected_tag + 1) % TAG_COUNT;
     if QUEUE_DEPTH > 1 then
       for i := 0 to QUEUE_DEPTH - 2 do
         queue[i] := queue[i + 1];
@@ -154,6 +157,20 @@ begin
     endif;
     undefine queue[QUEUE_DEPTH - 1];
     queue_count := queue_count - 1;
+    for i := 0 to QUEUE_DEPTH - 1 do
+      if i < queue_count then
+        queue[i].tag := queue[i].tag - 1;
+      endif;
+    endfor;
+    for i := 0 to 1 do
+      if i < buffer_count then
+        buffer[i].tag := buffer[i].tag - 1;
+      endif;
+    endfor;
+    renumber(read_slot);
+    renumber(wait_slot);
+    renumber(compare_slot);
+    next_tag := next_tag - 1;
   endif;
 
   -- Compare and push the pair. The read register is checked against the
@@ -197,6 +214,7 @@ begin
 
   -- Access unit stages
   write_slot := compare_slot;
+  undefine write_slot.access.tag; -- its pair is already queued
   compare_slot := wait_slot;
   wait_slot := read_slot;
   if take then
@@ -215,25 +233,17 @@ begin
     if buffer_count = 2 then
       error "record buffer overflow";
     endif;
-    buffer[buffer_count] := rec_data;
+    buffer[buffer_count].address := address;
+    buffer[buffer_count].word.value := value;
+    buffer[buffer_count].word.stamp := stamp;
     buffer[buffer_count].tag := next_tag;
     buffer_count := buffer_count + 1;
-    next_tag := (next_tag + 1) % TAG_COUNT;
+    if next_tag = TAG_COUNT - 1 then
+      error "more accesses in flight than tags";
+    endif;
+    next_tag := next_tag + 1;
   endif;
   rec_ready := buffer_count < 2;
-
-  -- Trace generator holds an offered record until it is taken
-  if !rec_valid | transfer then
-    rec_valid := valid;
-    if valid then
-      rec_data.address := address;
-      rec_data.word.value := value;
-      rec_data.word.stamp := stamp;
-      undefine rec_data.tag;
-    else
-      undefine rec_data;
-    endif;
-  endif;
 endrule;
 endruleset;
 
@@ -246,4 +256,4 @@ invariant "banks hold the last write when the access unit is idle"
   busy_slots() > 0 | memory = reference;
 
 liveness "pipeline drains"
-  !rec_valid & buffer_count = 0 & busy_slots() = 0 & queue_count = 0;
+  buffer_count = 0 & busy_slots() = 0 & queue_count = 0;
