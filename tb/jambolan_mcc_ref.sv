@@ -123,10 +123,12 @@ package jambolan_mcc_ref;
       return {next(), next()};
     endfunction
 
+    // One coefficient in ten is 0, 1, p - 2 or p - 1
     function element_t element();
+      longint unsigned edges [4] = '{0, 1, P - 2, P - 1};
       element_t value;
       for (int i = 0; i < 4; i++)
-        value[i] = 31'(below(P));
+        value[i] = 31'(chance(10) ? edges[below(4)] : below(P));
       return value;
     endfunction
   endclass

@@ -67,13 +67,18 @@ module jambolan_mcc_tb;
   longint max_cycles = 400000;
   longint last_transfer_cycle = 0;
   bit     armed = 1'b0;
-  int     reset_low_edges = 0;    // consecutive edges with rst_n sampled low, e1 is 1
-  int     release_edges = 0;      // edges with rst_n sampled high since the last low one, r1 is 1
-  int     first_record_edge = 0;  // release edge of the first record taken after a reset
 
   reference_model model = new();
 
+  // RESET STATE
+  int     reset_low_edges = 0;    // consecutive edges with rst_n sampled low, e1 is 1
+  int     release_edges = 0;      // edges with rst_n sampled high since the last low one, r1 is 1
+  int     first_record_edge = 0;  // release edge of the first record taken after a reset
+  string  reset_edges_seen = "";  // streams that transferred at e1 to e3
+  bit     fired_at_e3 [4] = '{4{1'b0}};
+
   // MONITOR STATE
+  longint recent [4][3] = '{4{'{3{64'd0}}}};  // cycles of the last three transfers, newest first
   longint records_taken = 0;
   longint load_taken = 0;
   longint sweep_taken = 0;
@@ -122,13 +127,8 @@ module jambolan_mcc_tb;
   endtask
 
   // RANDOM NUMBERS
-  random_source stimulus = new(0);
+  random_source stimulus;
   random_source stream_random [4];
-
-  initial begin
-    for (int s = 0; s < 4; s++)
-      stream_random[s] = new(64'(s) + 1);
-  end
 
   function automatic longint unsigned below(longint unsigned bound);
     return stimulus.below(bound);
@@ -295,6 +295,19 @@ module jambolan_mcc_tb;
       error($sformatf("product beat %0d: got %h, expected %h", product_page.size() - 1, beat, expected));
   endfunction
 
+  function automatic void note_transfer(int stream, bit fire);
+    string names [4] = '{"rec", "pld", "swp", "prd"};
+    if (fire) begin
+      recent[stream][2] = recent[stream][1];
+      recent[stream][1] = recent[stream][0];
+      recent[stream][0] = cycle;
+      if (reset_low_edges >= 1 && reset_low_edges <= (test_mode ? 1 : 3))
+        reset_edges_seen = {reset_edges_seen, $sformatf(" %s at e%0d", names[stream], reset_low_edges)};
+    end
+    if (reset_low_edges == 3)
+      fired_at_e3[stream] = fire;
+  endfunction
+
   // The core is cleared at e4, after the last transfer it can take
   function automatic void reset_checks();
     model.reset();
@@ -391,11 +404,18 @@ module jambolan_mcc_tb;
       report_model();
       if (rec_fire || pld_fire || swp_fire || prd_fire)
         last_transfer_cycle = cycle;
+      note_transfer(REC, rec_fire);
+      note_transfer(PLD, pld_fire);
+      note_transfer(SWP, swp_fire);
+      note_transfer(PRD, prd_fire);
       swp_waiting = swp_valid && !swp_fire && !window;
       prd_waiting = prd_valid && !prd_fire && !window;
 
-      if (reset_low_edges == (test_mode ? 1 : 3))
+      if (reset_low_edges == (test_mode ? 1 : 3)) begin
+        $display("reset at cycle %0d, transfers:%s", cycle, reset_edges_seen == "" ? " none" : reset_edges_seen);
+        reset_edges_seen = "";
         reset_checks();
+      end
     end
 
     // Watchdog
@@ -469,6 +489,24 @@ module jambolan_mcc_tb;
     repeat (edges) @(negedge clk);
     rst_n = 1'b1;
     first_record_edge = 0;
+  endtask
+
+  // Time the reset from the stream's own rhythm so that its next transfer falls on e3, the last edge that can take it
+  task automatic reset_on_transfer(int stream);
+    longint span;
+    longint next;
+    longint count;
+    count = recent[stream][0];
+    while (recent[stream][0] == count)
+      @(negedge clk);
+    span = recent[stream][0] - recent[stream][2];
+    next = recent[stream][1] + span;
+    if (next - 3 < cycle)
+      next = recent[stream][0] + span;
+    wait_until(CYCLES, next - 3);
+    assert_reset(8);
+    if (!fired_at_e3[stream])
+      error($sformatf("no transfer at e3 (cycle %0d), where the stream's rhythm of %0d cycles a pair put one", next, span));
   endtask
 
   // STIMULUS
@@ -934,7 +972,7 @@ module jambolan_mcc_tb;
     send_challenges();
     open_page(page);
     wait_until(LOAD_WORDS, 500);
-    assert_reset(8);
+    reset_on_transfer(PLD);
     page = page + 19'h1;
     send_challenges();
     open_page(page);
@@ -944,7 +982,7 @@ module jambolan_mcc_tb;
       send_access(page, int'(below(PAGE_WORDS)));
     wait_until(STATE_OPEN);
     wait_until(RECORDS, records_taken + 50);
-    assert_reset(8);
+    reset_on_transfer(REC);
     drop_pending_records();
 
     begin_test("reset_mid_sweep");
@@ -956,7 +994,7 @@ module jambolan_mcc_tb;
     send(close_record());
     wait_until(RECORDS, all_queued());
     wait_until(SWEEP_BEATS, 600);
-    assert_reset(8);
+    reset_on_transfer(SWP);
 
     begin_test("reset_mid_product");
     page = 19'h0_000A;
@@ -964,13 +1002,11 @@ module jambolan_mcc_tb;
     send_challenges();
     open_page(page);
     send(close_record());
-    set_pace(PRD, 0, 0, 1, 1'b1);
     wait_until(RECORDS, all_queued());
-    wait_until(PRODUCT_BEATS, 2);
+    wait_until(PRODUCT_BEATS, 1);
     assert_reset(8);
     if (product_pages != pages)
       error("the product page ended before the reset");
-    set_pace(PRD, 0);
     send(access_at(19'h0, 0, 30'h1));
 
     begin_test("reset_open_before_load");

@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported only faults that it could show. The plan was changed after the first review (address folded into each tuple, header beats, output buffers driven by ready, no bypass multiplexer, challenges cleared by reset), and the changed plan was reviewed again in the same way. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench tests are named as the testbench prints them (``TEST name``) inside its runs (``+test=run``).
+
+First review
+------------
+
+=====  ====================================================  ========  ==========================================  ==========================================
+id     failing case                                          severity  fix                                         covered by
+=====  ====================================================  ========  ==========================================  ==========================================
+DR-1   The lane's x11, reduction and accumulate took about   high      x11 and its reduction in A1, the            ``lane_recurrence_throughput`` in
+       1,200 ps at SS in one stage, against about 770 ps.              accumulate loop alone in A2. Operand read   ``+test=workload``; the schedule checker's
+                                                                       to write-back is exactly 8 stages.          recurrence check; placed timing at SS.
+DR-2   CFG after OPEN waited at the head of the stream       high      Page states idle, open and closing. Every   ``records_meet_idle``,
+       with CLOSE behind it and the slice hung. A CFG                  record waits in closing. CFG or OPEN while  ``records_meet_open``,
+       during the sweep rewrote the powers of γ.                       open and ACCESS or CLOSE while idle are     ``records_meet_closing``,
+                                                                       consumed and flagged.                       ``cfg_open_after_close``; page protocol
+                                                                                                                   model.
+DR-3   A synchronous reset two edges behind ``rst_n`` left   high      Handshake flops take the port reset from    ``reset_edges_idle``,
+       ``rec_ready`` high while the core was in reset, so              the second stage until one cycle after      ``access_first_cycle_after_reset``,
+       a word was taken and lost.                                      the core, which takes a third stage.        ``reset_random_start`` in ``+test=reset``.
+DR-4   Load and sweep shared Q, so the load's factors        medium    Q is multiplied into W and set to one at    ``page_without_access`` and the R = W
+       ended up in the read set.                                       the end of the load, and into R at close.   check on every product page.
+DR-5   The record right after OPEN was taken before OPEN     medium    The record after OPEN or CLOSE is held      ``open_then_access_2047``,
+       had acted, so an access could read word 2,047                   until the command has acted.                ``close_then_cfg_open``; page protocol
+       before it was loaded.                                                                                       model.
+DR-6   Load words carry no address, so a reset of the        medium    First and last marks on every page, and     ``reset_mid_load``, ``reset_mid_sweep``,
+       block alone in mid-load shifted every later page.               (second review) a header beat with the      ``reset_mid_product``.
+                                                                       page number.
+DR-7   The SRAM view charges 1.345 pJ on every edge, so      medium    One clock gate per bank, enabled by its     Sign-off power on the workload.
+       ungated banks draw about 24 mW.                                 chip enable.
+DR-8   The unit table summed to 47,500 cells, and two        medium    Lane estimate 8,000 cells. LANES is 3 or    First synthesis cell count in the run
+       lanes cannot hold the rates.                                    4, two lanes are excluded.                  table; workload figures.
+DR-9   The register file's density cap was above the         medium    Control logic moved into the rows over      Placed utilization by region in the first
+       density of its own region.                                      the banks, file cap about 50%.              placement record.
+DR-10  Seven wrap terms were counted. Only six have          low       Six terms, and the schedule generator       Schedule checker; ``+test=kat``.
+       i + j ≥ 4.                                                      checks the x11 flags.
+DR-11  γ powers stored at the 2^32 scale land in plain       low       β and products at 2^32, γ powers at         Schedule simulation in the generator;
+       form after MontMul.                                             2^64.                                       ``+test=kat``.
+DR-12  Lane 2 is about 150 um of route from the far file     low       Its read wire budgeted at 200 ps, read      Register file group worst slack at every
+       entries.                                                        multiplexers at the file's east edge.       placement and at sign-off.
+=====  ====================================================  ========  ==========================================  ==========================================
+
+Cases found by reading the plan
+-------------------------------
+
+=====  ====================================================  ========  ==========================================  ==========================================
+id     failing case                                          severity  fix                                         covered by
+=====  ====================================================  ========  ==========================================  ==========================================
+PR-1   After a reset of the block alone the staging buffer   high      Every load, sweep and product page starts   ``reset_open_before_load``,
+       still offers the cut page, marked first, and OPEN               with a header beat that carries the page    ``load_wrong_header``; header variant of
+       of the next page loads it under the wrong number.               number. The block drops load beats until    the page protocol model.
+                                                                       the header of its own page.
+PR-2   With ``swp_ready`` and ``prd_ready`` registered at    medium    Both drive a two-entry output buffer at     ``late_ready_consumer``, ``long_stalls``;
+       the pin, an output flop cannot know whether its                 their pins directly, budgeted in the        south input timing at sign-off.
+       beat was taken, so beats are lost, repeated or                  441 ps inside the south edge.
+       withdrawn.
+PR-3   A reset during a CFG conversion leaves a half-        medium    Reset clears both challenges. A page        ``reset_during_cfg``.
+       written γ power, and the page is fingerprinted                  opened without both is flagged
+       with mixed challenges.                                          NO_CHALLENGE and its products are zero.
+=====  ====================================================  ========  ==========================================  ==========================================
+
+Second review
+-------------
+
+=====  ====================================================  ========  ==========================================  ==========================================
+id     failing case                                          severity  fix                                         covered by
+=====  ====================================================  ========  ==========================================  ==========================================
+SR-1   The plan had no floorplan, no outline derivation      high      Floorplan section with the outline from     Floorplan check in CI; ``signoff run
+       and no pin plan.                                                53% at 7:1, macro pairs and pin edges.      --early`` on the placed database.
+SR-2   The plan had no clocking or constraint section, no    high      Clocks and constraints section, with the    Register file group report at every
+       register file path group and no budget for the                  port budgets inside the block and the       stage; south input timing at sign-off.
+       ready fan-out.                                                  ``regfile`` group.
+SR-3   The plan had no power grid section.                   high      Power grid section, straps on M8 and M9     Static IR drop at sign-off.
+                                                                       and via stacks to the rails.
+SR-4   A handshake flop behind a gate that opens only on     medium    Handshake flops are never behind a clock    ``reset_edges_idle``.
+       the core reset is cleared one edge late, so a beat              gate.
+       can be taken while the core is in reset.
+SR-5   The interface said valid is never withdrawn, and      low       The interface states that a reset           ``reset_mid_sweep``, ``reset_mid_product``.
+       that a transfer needs the port out of reset, which              withdraws ``swp_valid`` and ``prd_valid``,
+       its own reset table contradicts.                                and that a transfer needs the logic
+                                                                       behind the port out of reset.
+SR-6   Outcomes were missing: a CFG with a bad coefficient   low       The interface settles each: ORDER alone,    ``records_meet_open``, ``load_wrong_header``,
+       while open, a load beat with both marks, the                    not a header, zeros, independent streams,   ``long_stalls``.
+       product header, the product page before the last                and only stream inputs are registered.
+       sweep word, and unregistered test inputs.
+SR-7   The SRAM has only a typical view, so its slack and    low       Marked as estimates in the plan and in      Run records.
+       power are estimates.                                            every run record.
+=====  ====================================================  ========  ==========================================  ==========================================
+
+The second review worked through and found sound: the reduction constant, the Montgomery handling of β, G_k and the products (200 random challenges against direct arithmetic), 58 MontMuls in 60 slots at 3 and 4 lanes, the chain packing on each lane, register file ports, entries and the recurrence, in-place product writes, the reset edge table, the formats and the SRAM power figure.
