@@ -801,6 +801,14 @@ module jambolan_mcc_tb;
     send(access_at(page, 300, 30'(trace_time + 9)));
     send(access_at(page, 300, 30'(trace_time + 11)));
 
+    // The second access misses its violation if it reads the loaded word instead of the first one's
+    begin_test("same_address_time_between");
+    wait_until(STATE_OPEN);
+    if (model.image[400][61:32] >= trace_time + 5)
+      error($sformatf("word 400 was loaded with timestamp %h, not below the second access", model.image[400][61:32]));
+    send(access_at(page, 400, 30'(trace_time + 10)));
+    send(access_at(page, 400, 30'(trace_time + 5)));
+
     begin_test("violations");
     send(access_at(page, 1000, 30'(trace_time + 20)));
     send(access_at(page, 1001, 30'(trace_time + 20)));
@@ -857,15 +865,22 @@ module jambolan_mcc_tb;
     close_and_settle();
     expect_status(flag(LOAD_FIRST), 0, 7);
 
-    begin_test("load_last_mark_early");
+    // A stale copy of the previous page comes first and is dropped whole
+    begin_test("load_other_page_first");
     page = page + 19'h1;
     send(open_record(page));
+    offer_page(page - 19'h1);
     offer_page(page, 20, -1, 100);
+    wait_until(LOAD_WORDS, 1);
+    if (model.dropped != PAGE_WORDS + 1)
+      error($sformatf("%0d beats were dropped before the header of page %h", model.dropped, page));
+
+    begin_test("load_last_mark_early");
     trace_time = 1 << 20;
     for (int i = 0; i < 30; i++)
       send_access(page, int'(below(PAGE_WORDS)));
     close_and_settle();
-    expect_status(flag(LOAD_LAST));
+    expect_status(flag(LOAD_LAST), 0, PAGE_WORDS + 1);
 
     begin_test("load_dropped_saturation");
     page = page + 19'h1;
@@ -933,6 +948,45 @@ module jambolan_mcc_tb;
     set_pace(PRD, 0);
     settle();
     expect_status(flag(IDLE), 5);
+
+    begin_test("sweep_last_word_held");
+    full_speed();
+    page = page + 19'h1;
+    hold_last_sweep_word(page);
+    for (int i = 0; i < 10; i++)
+      send_access(page + 19'h1, int'(below(PAGE_WORDS)));
+    send(close_record());
+    wait_until(RECORDS, all_queued());
+    ticks(200);
+    if (sweep_page_beats != 0 || model.sweep_due.size() != PAGE_WORDS + 2)
+      error($sformatf("with word 2,047 held, %0d sweep beats went and %0d are due", sweep_page_beats,
+                      model.sweep_due.size()));
+    pace[SWP].pause = 1'b0;
+    settle();
+    expect_status('0);
+  endtask
+
+  // Close the page with swp_ready low on word 2,047 and prd_ready high, and open the next page at once.
+  // Returns with the product page sent and the next load under way while word 2,047 still waits.
+  task automatic hold_last_sweep_word(logic [18:0] page);
+    int pages;
+    longint close_taken;
+    send_challenges();
+    open_page(page);
+    for (int i = 0; i < 20; i++)
+      send_access(page, int'(below(PAGE_WORDS)));
+    pages = product_pages;
+    send(close_record());
+    close_taken = all_queued();
+    open_page(page + 19'h1);
+    wait_until(RECORDS, close_taken);
+    wait_until(SWEEP_BEATS, PAGE_WORDS);
+    pace[SWP].pause = 1'b1;
+    wait_until(PAGES, pages + 1);
+    wait_until(LOAD_WORDS, 300);
+    if (!swp_valid || model.sweep_due.size() != 1 || !model.sweep_due[0][63])
+      error($sformatf("word 2,047 is not waiting on the sweep stream (swp_valid %b, %0d beats due)", swp_valid,
+                      model.sweep_due.size()));
   endtask
 
   // RESETS
@@ -940,7 +994,7 @@ module jambolan_mcc_tb;
     logic [18:0] page;
     int pages;
     int leftover;
-    max_cycles = 600000;
+    max_cycles = 1000000;
     full_speed();
 
     begin_test("reset_edges_idle");
@@ -1034,6 +1088,49 @@ module jambolan_mcc_tb;
     expect_status(flag(NO_CHALLENGE), 0, leftover);
     if (leftover != PAGE_WORDS + 1 || pld_queue.size() != 0)
       error($sformatf("%0d beats of page 5 were dropped, %0d beats are left", leftover, pld_queue.size()));
+
+    // The reset comes after the status beat and cuts only the sweep page
+    begin_test("reset_sweep_last_word_held");
+    page = 19'h0_0011;
+    pages = product_pages;
+    hold_last_sweep_word(page);
+    assert_reset(8);
+    pace[SWP].pause = 1'b0;
+    if (product_pages != pages + 1)
+      error($sformatf("%0d product pages were sent before the reset, expected 1", product_pages - pages));
+    leftover = pld_queue.size();
+    send_challenges();
+    open_page(page + 19'h2);
+    for (int i = 0; i < 20; i++)
+      send_access(page + 19'h2, int'(below(PAGE_WORDS)));
+    close_and_settle();
+    expect_status('0, 0, leftover);
+
+    // The ACCESS behind the CFGs is held until the CFG_GAMMA conversion ends. Its transfer shows both challenges set.
+    begin_test("reset_after_challenges");
+    send_challenges();
+    send(access_at(19'h0, 0, 30'h1));
+    wait_until(RECORDS, all_queued());
+    assert_reset(8);
+    page = 19'h0_0014;
+    open_page(page);
+    for (int i = 0; i < 20; i++)
+      send_access(page, int'(below(PAGE_WORDS)));
+    close_and_settle();
+    expect_status(flag(NO_CHALLENGE));
+
+    begin_test("reset_mid_load_same_page");
+    send_challenges();
+    open_page(page);
+    wait_until(LOAD_WORDS, 700);
+    reset_on_transfer(PLD);
+    leftover = pld_queue.size();
+    send_challenges();
+    open_page(page);
+    for (int i = 0; i < 20; i++)
+      send_access(page, int'(below(PAGE_WORDS)));
+    close_and_settle();
+    expect_status('0, 0, leftover);
   endtask
 
   // RANDOM TRAFFIC
