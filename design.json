@@ -13,6 +13,7 @@
     "rtl/mcc_banks.sv",
     "rtl/mcc_stream.sv",
     "rtl/mcc_regfile.sv",
+    "rtl/mcc_prefix_adder.sv",
     "rtl/mcc_multiplier_tree.sv",
     "rtl/mcc_lane.sv",
     "rtl/mcc_sequencer.sv",

@@ -36,14 +36,20 @@ module mcc_lane (
     logic [1:0] addend;
     logic       sub;
     logic       x11;
+  } operation_t;
+
+  typedef struct packed {
     logic       wb;
     logic [5:0] addr;
     logic [3:0] tag;
-  } control_t;
+  } writeback_t;
 
   logic [STAGES-1:0] valid;
-  control_t          control [STAGES];
-  logic [30:0]       addend_b [STAGES];
+  operation_t        operation [A2];
+  writeback_t        writeback [STAGES];
+  operation_t        operation_a1;
+  writeback_t        writeback_a2;
+  logic [30:0]       addend_b [A2];
   logic              lane_clk;
   logic              active;
   logic              capture;
@@ -70,14 +76,22 @@ module mcc_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    control[M1] <= '{addend: iss_addend, sub: iss_sub, x11: iss_x11, wb: iss_wb,
-                     addr: iss_wb_addr, tag: iss_tag};
+    operation[M1] <= {iss_addend, iss_sub, iss_x11};
     addend_b[M1] <= rd_b;
-    for (int stage = M1 + 1; stage < STAGES; stage++) begin
-      control[stage] <= control[stage-1];
+    writeback[M1] <= {iss_wb, iss_wb_addr, iss_tag};
+    for (int stage = M1 + 1; stage < A2; stage++) begin
+      operation[stage] <= operation[stage-1];
       addend_b[stage] <= addend_b[stage-1];
     end
+    for (int stage = M1 + 1; stage < STAGES; stage++) begin
+      writeback[stage] <= writeback[stage-1];
+    end
   end
+
+  // Icarus cannot select a field of an array element, so the stages that
+  // read fields get their own copies.
+  assign operation_a1 = operation[A1];
+  assign writeback_a2 = writeback[A2];
 
   // R: OPERANDS
   logic [30:0] m1_a;
@@ -128,7 +142,10 @@ module mcc_lane (
 
   // M3: MONTGOMERY QUOTIENT AND FOLD
   // With m = T * p^-1 mod 2^32 the low word of m * p equals the low word of T,
-  // so V = 32 * (T_hi - m * p / 2^32) = T[61:27] + m - 16m - m[31:27] exactly.
+  // so V = 32 * (T_hi - floor(m * p / 2^32)) = T[61:27] + m - 16m - m[31:27] exactly.
+  // The two missing ones of the negations enter at the free carry LSBs.
+  logic [4:0]  top_partial;
+  logic [4:0]  top_inner;
   logic [4:0]  quotient_top;
   logic [31:0] quotient;
   logic [36:0] fold [4];
@@ -136,60 +153,51 @@ module mcc_lane (
   logic [36:0] fold_inner;
   logic [36:0] fold_sum;
   logic [36:0] fold_carry;
-  logic [36:5] m4_sum;
-  logic [36:5] m4_carry;
-  logic        m4_carry_in;
+  logic        fold_low_carry;
+  logic [31:0] folded;
+  logic [31:0] m4_value;
 
-  assign quotient_top = m3_product[31:27] + m3_product[4:0] + {m3_product[0], 4'b0000};
+  assign top_partial = m3_product[31:27] ^ m3_product[4:0] ^ {m3_product[0], 4'b0000};
+  assign top_inner = {m3_product[30:27] & m3_product[3:0], 1'b0};
+
+  mcc_prefix_adder #(.WIDTH(5)) u_top_adder (
+    .a        (top_partial),
+    .b        (top_inner),
+    .carry_in (1'b0),
+    .sum      (quotient_top)
+  );
+
   assign quotient = {quotient_top, m3_product[26:0]};
   assign fold[0] = 37'(m3_product[61:27]);
   assign fold[1] = 37'(quotient);
   assign fold[2] = ~{1'b0, quotient, 4'b0000};
-  assign fold[3] = ~37'(quotient_top) + 37'd2;
+  assign fold[3] = ~37'(quotient_top);
   assign fold_partial = fold[0] ^ fold[1] ^ fold[2];
-  assign fold_inner = ((fold[0] & fold[1]) | (fold[0] & fold[2]) | (fold[1] & fold[2])) << 1;
+  assign fold_inner = {((fold[0][35:0] & fold[1][35:0]) | (fold[0][35:0] & fold[2][35:0])
+                        | (fold[1][35:0] & fold[2][35:0])), 1'b1};
   assign fold_sum = fold_partial ^ (fold[3] ^ fold_inner);
-  assign fold_carry = ((fold_partial & fold[3]) | (fold_partial & fold_inner) | (fold[3] & fold_inner)) << 1;
+  assign fold_carry = {((fold_partial[35:0] & fold[3][35:0]) | (fold_partial[35:0] & fold_inner[35:0])
+                        | (fold[3][35:0] & fold_inner[35:0])), 1'b1};
 
-  // V is a multiple of 32, so the two low halves add to 0 or 32 and only
-  // the carry into bit 5 is kept.
-  always_ff @(posedge lane_clk) begin
-    m4_sum <= fold_sum[36:5];
-    m4_carry <= fold_carry[36:5];
-    m4_carry_in <= |{fold_sum[4:0], fold_carry[4:0]};
-  end
-
-  // M4: FINAL ADD AND CORRECTION
-  logic [31:0] folded;
-  logic [30:0] folded_corrected;
-  logic [30:0] correct_partial;
-  logic [30:0] correct_inner;
-  logic [30:0] a1_value;
-
-  assign correct_partial = m4_sum[35:5] ^ m4_carry[35:5] ^ MODULUS;
-  assign correct_inner = ((m4_sum[35:5] & m4_carry[35:5]) | (m4_sum[35:5] & MODULUS) | (m4_carry[35:5] & MODULUS)) << 1;
+  // V is a multiple of 32, so the low five bits of the two rows add to 0 or
+  // 32 and only their carry into bit 5 is needed.
+  assign fold_low_carry = |{fold_sum[4:0], fold_carry[4:0]};
 
   mcc_prefix_adder #(.WIDTH(32)) u_fold_adder (
-    .a        (m4_sum),
-    .b        (m4_carry),
-    .carry_in (m4_carry_in),
+    .a        (fold_sum[36:5]),
+    .b        (fold_carry[36:5]),
+    .carry_in (fold_low_carry),
     .sum      (folded)
   );
 
-  mcc_prefix_adder #(.WIDTH(31)) u_correct_adder (
-    .a        (correct_partial),
-    .b        (correct_inner),
-    .carry_in (m4_carry_in),
-    .sum      (folded_corrected)
-  );
-
   always_ff @(posedge lane_clk) begin
-    a1_value <= folded[31] ? folded_corrected : folded[30:0];
+    m4_value <= folded;
   end
 
-  // A1: TIMES 11 MOD P
-  // The quotient of 11x / p is taken from x[30:27]. It is low by at most one,
-  // so 11x - q*p and 11x - (q+1)*p are formed side by side and the sign picks.
+  // M4: CORRECTION AND THE FIRST TIMES 11 ROWS
+  // V / 32 lies in (-p, 2^30), so one add of p on a negative value is enough.
+  // The times 11 quotient is estimated from x[30:27]. It is low by at most
+  // one, so A1 forms 11x - q*p and 11x - (q+1)*p side by side.
   function automatic logic [31:0] times11_offset(int top, int extra);
     longint quotient_estimate;
     quotient_estimate = (64'd11 * 64'(top) << 27) / 64'(MODULUS);
@@ -204,32 +212,56 @@ module mcc_lane (
     assign high_offset[top] = times11_offset(top, 1);
   end
 
+  logic [30:0] corrected;
+  logic [30:0] reduced;
   logic [31:0] x1;
   logic [31:0] x2;
   logic [31:0] x8;
-  logic [30:0] offset_low;
-  logic [31:0] offset_high;
-  logic [31:0] times_partial;
-  logic [31:0] times_inner;
+  logic [30:0] a1_value;
+  logic [31:0] a1_times_sum;
+  logic [31:0] a1_times_carry;
+  logic [30:0] a1_offset_low;
+  logic [31:0] a1_offset_high;
+
+  mcc_prefix_adder #(.WIDTH(31)) u_correct_adder (
+    .a        (m4_value[30:0]),
+    .b        (MODULUS),
+    .carry_in (1'b0),
+    .sum      (corrected)
+  );
+
+  assign reduced = m4_value[31] ? corrected : m4_value[30:0];
+  assign x1 = 32'(reduced);
+  assign x2 = 32'(reduced) << 1;
+  assign x8 = 32'(reduced) << 3;
+
+  always_ff @(posedge lane_clk) begin
+    a1_value <= reduced;
+    a1_times_sum <= x1 ^ x2 ^ x8;
+    a1_times_carry <= ((x1 & x2) | (x1 & x8) | (x2 & x8)) << 1;
+    a1_offset_low <= low_offset[reduced[30:27]];
+    a1_offset_high <= high_offset[reduced[30:27]];
+  end
+
+  // A1: TIMES 11 MOD P
   logic [30:0] low_partial;
   logic [30:0] low_inner;
   logic [31:0] high_partial;
   logic [31:0] high_inner;
   logic [30:0] times11_low;
   logic [31:0] times11_high;
-  logic [30:0] a2_product;
+  logic [30:0] product_a1;
+  logic        subtract_a1;
+  logic [31:0] a2_product;
+  logic [30:0] a2_base;
+  logic        a2_use_acc;
+  logic        a2_subtract;
 
-  assign x1 = 32'(a1_value);
-  assign x2 = 32'(a1_value) << 1;
-  assign x8 = 32'(a1_value) << 3;
-  assign offset_low = low_offset[a1_value[30:27]];
-  assign offset_high = high_offset[a1_value[30:27]];
-  assign times_partial = x1 ^ x2 ^ x8;
-  assign times_inner = ((x1 & x2) | (x1 & x8) | (x2 & x8)) << 1;
-  assign low_partial = times_partial[30:0] ^ times_inner[30:0] ^ offset_low;
-  assign low_inner = ((times_partial[30:0] & times_inner[30:0]) | (times_partial[30:0] & offset_low) | (times_inner[30:0] & offset_low)) << 1;
-  assign high_partial = times_partial ^ times_inner ^ offset_high;
-  assign high_inner = ((times_partial & times_inner) | (times_partial & offset_high) | (times_inner & offset_high)) << 1;
+  assign low_partial = a1_times_sum[30:0] ^ a1_times_carry[30:0] ^ a1_offset_low;
+  assign low_inner = {(a1_times_sum[29:0] & a1_times_carry[29:0]) | (a1_times_sum[29:0] & a1_offset_low[29:0])
+                      | (a1_times_carry[29:0] & a1_offset_low[29:0]), 1'b0};
+  assign high_partial = a1_times_sum ^ a1_times_carry ^ a1_offset_high;
+  assign high_inner = ((a1_times_sum & a1_times_carry) | (a1_times_sum & a1_offset_high) | (a1_times_carry & a1_offset_high)) << 1;
 
   mcc_prefix_adder #(.WIDTH(31)) u_low_adder (
     .a        (low_partial),
@@ -245,22 +277,31 @@ module mcc_lane (
     .sum      (times11_high)
   );
 
-  always_ff @(posedge lane_clk) begin
-    if (!control[A1].x11) begin
-      a2_product <= a1_value;
+  always_comb begin
+    if (!operation_a1.x11) begin
+      product_a1 = a1_value;
     end else if (times11_high[31]) begin
-      a2_product <= times11_low;
+      product_a1 = times11_low;
     end else begin
-      a2_product <= times11_high[30:0];
+      product_a1 = times11_high[30:0];
     end
+  end
+
+  // Everything that does not depend on the accumulator is settled here, so
+  // the A2 loop is a 2:1 select, one carry-save row and the adder.
+  assign subtract_a1 = operation_a1.sub;
+
+  always_ff @(posedge lane_clk) begin
+    a2_product <= {subtract_a1, product_a1 ^ {31{subtract_a1}}};
+    a2_base <= (operation_a1.addend == ADDEND_ZERO) ? '0 : addend_b[A1];
+    a2_use_acc <= operation_a1.addend == ADDEND_ACC;
+    a2_subtract <= subtract_a1;
   end
 
   // A2: ACCUMULATE MOD P
   // Both candidates are below 2^31 in magnitude, so bit 31 is their sign.
   logic [30:0] accumulator;
-  logic [30:0] addend;
-  logic        subtract;
-  logic [31:0] product_signed;
+  logic [31:0] addend;
   logic [31:0] wrap;
   logic [31:0] wrap_partial;
   logic [31:0] wrap_inner;
@@ -268,36 +309,26 @@ module mcc_lane (
   logic [31:0] wrapped;
   logic        take_wrapped;
 
-  assign subtract = control[A2].sub;
-
-  always_comb begin
-    case (control[A2].addend)
-      ADDEND_ZERO: addend = '0;
-      ADDEND_ACC:  addend = accumulator;
-      default:     addend = addend_b[A2];
-    endcase
-  end
-
-  // Ones' complement plus carry-in gives the negated product for a subtract.
-  assign product_signed = {subtract, a2_product ^ {31{subtract}}};
-  assign wrap = subtract ? 32'(MODULUS) : -32'(MODULUS);
-  assign wrap_partial = 32'(addend) ^ product_signed ^ wrap;
-  assign wrap_inner = ((32'(addend) & product_signed) | (32'(addend) & wrap) | (product_signed & wrap)) << 1;
+  assign addend = 32'(a2_use_acc ? accumulator : a2_base);
+  assign wrap = a2_subtract ? 32'(MODULUS) : -32'(MODULUS);
+  assign wrap_partial = addend ^ a2_product ^ wrap;
+  assign wrap_inner = ((addend & a2_product) | (addend & wrap) | (a2_product & wrap)) << 1;
 
   mcc_prefix_adder #(.WIDTH(32)) u_direct_adder (
-    .a        (32'(addend)),
-    .b        (product_signed),
-    .carry_in (subtract),
+    .a        (addend),
+    .b        (a2_product),
+    .carry_in (a2_subtract),
     .sum      (direct)
   );
 
   mcc_prefix_adder #(.WIDTH(32)) u_wrapped_adder (
     .a        (wrap_partial),
     .b        (wrap_inner),
-    .carry_in (subtract),
+    .carry_in (a2_subtract),
     .sum      (wrapped)
   );
-  assign take_wrapped = subtract ? direct[31] : !wrapped[31];
+
+  assign take_wrapped = a2_subtract ? direct[31] : !wrapped[31];
 
   always_ff @(posedge lane_clk) begin
     if (valid[A2]) begin
@@ -311,14 +342,14 @@ module mcc_lane (
       wb_en <= 1'b0;
       capture <= 1'b0;
     end else begin
-      wb_en <= valid[A2] & control[A2].wb;
-      capture <= valid[A2] & control[A2].tag[3];
+      wb_en <= valid[A2] & writeback_a2.wb;
+      capture <= valid[A2] & writeback_a2.tag[3];
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    wb_addr <= control[A2].addr;
-    capture_index <= control[A2].tag[2:0];
+    wb_addr <= writeback_a2.addr;
+    capture_index <= writeback_a2.tag[2:0];
   end
 
   assign wb_tag = {capture, capture_index};

@@ -61,22 +61,22 @@ module mcc_regfile #(
     logic [30:0] group_value [GROUPS];
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      assign group_value[group] = entry_value[8*group + int'(rd_addr[port][2:0])];
+      assign group_value[group] = {31{rd_addr[port][5:3] == 3'(group)}}
+                                  & entry_value[8*group + int'(rd_addr[port][2:0])];
     end
 
-    always_comb begin
-      rd_data[port] = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        rd_data[port] = rd_data[port] | ({31{rd_addr[port][5:3] == 3'(group)}} & group_value[group]);
-      end
-    end
+    assign rd_data[port] = group_value[0] | group_value[1] | group_value[2]
+                           | group_value[3] | group_value[4] | group_value[5];
   end
 
   // CHECKS
-  for (genvar left = 0; left < LANES; left++) begin : g_check
-    for (genvar right = left + 1; right < LANES; right++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!core_rst_n)
-                       !(wr_en[left] && wr_en[right] && wr_addr[left] == wr_addr[right]));
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      for (int left = 0; left < LANES; left++) begin
+        for (int right = left + 1; right < LANES; right++) begin
+          assert (!(wr_en[left] && wr_en[right] && wr_addr[left] == wr_addr[right]));
+        end
+      end
     end
   end
 

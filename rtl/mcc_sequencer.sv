@@ -35,6 +35,7 @@ module mcc_sequencer
   localparam int PAIR_ROWS = (LANES == 4) ? PAIR_ROWS_LANES4 : PAIR_ROWS_LANES3;
   localparam logic [ROW_BITS-1:0] PARK = ROW_BITS'(PAIR_ROWS - 1);
   localparam logic [ROW_BITS-1:0] HALF = ROW_BITS'(INTERVAL - 1);
+  localparam int ROW_WIDTH = LANES * SLOT_BITS;
 
   // Idle rises once the last write-back has landed and the last capture has
   // been presented, so the control side can read the results at idle.
@@ -57,25 +58,25 @@ module mcc_sequencer
   logic                pop;
   logic [ROW_BITS-1:0] first_row;
   logic [ROW_BITS-1:0] last_row;
-  sched_slot_t         slot [LANES];
   logic [LANES-1:0]    issue;
+  logic [ROW_WIDTH-1:0] row_slots;
   logic [STAGES-1:0]   stage_valid_next;
+  logic [3:0]          flight_next;
+  logic                command_active_next;
   logic                shift_load;
   logic                shift_sweep;
 
-  // TABLE
-  if (LANES == 4) begin : g_lanes4
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
-      assign slot[lane] = PROGRAM_LANES4[row][lane];
-    end
-    assign first_row = COMMAND_FIRST_LANES4[cmd_kind];
-    assign last_row = COMMAND_LAST_LANES4[cmd_kind];
-  end else begin : g_lanes3
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
-      assign slot[lane] = PROGRAM_LANES3[row][lane];
-    end
-    assign first_row = COMMAND_FIRST_LANES3[cmd_kind];
-    assign last_row = COMMAND_LAST_LANES3[cmd_kind];
+  // TABLES
+  // The row is selected as a whole so that synthesis sees a multiplexer of
+  // rows, not a shifter across the whole table.
+  if (LANES == 4) begin : g_table4
+    assign row_slots = PROGRAM_LANES4[int'(row) * ROW_WIDTH +: ROW_WIDTH];
+    assign first_row = COMMAND_FIRST_LANES4[int'(cmd_kind) * ROW_BITS +: ROW_BITS];
+    assign last_row = COMMAND_LAST_LANES4[int'(cmd_kind) * ROW_BITS +: ROW_BITS];
+  end else begin : g_table3
+    assign row_slots = PROGRAM_LANES3[int'(row) * ROW_WIDTH +: ROW_WIDTH];
+    assign first_row = COMMAND_FIRST_LANES3[int'(cmd_kind) * ROW_BITS +: ROW_BITS];
+    assign last_row = COMMAND_LAST_LANES3[int'(cmd_kind) * ROW_BITS +: ROW_BITS];
   end
 
   // HANDSHAKES
@@ -126,11 +127,9 @@ module mcc_sequencer
   assign stage_valid_next = interval_end ? STAGES'({stage_valid, pop}) : stage_valid;
 
   // IDLE
-  logic [3:0] flight_next;
-  logic       command_active_next;
-
   assign flight_next = (|issue) ? DRAIN : (flight == '0) ? '0 : flight - 1'b1;
   assign command_active_next = command_take ? command_known : command_active && row != command_last;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       flight <= '0;
@@ -163,12 +162,15 @@ module mcc_sequencer
   assign stage_flags = 4'(stage_valid);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
+    sched_slot_t slot;
     logic [30:0] value;
 
-    assign issue[lane] = slot[lane].valid && (command_active || stage_flags[slot[lane].stage]);
+    assign slot = row_slots[lane*SLOT_BITS +: SLOT_BITS];
+
+    assign issue[lane] = slot.valid && (command_active || stage_flags[slot.stage]);
 
     always_comb begin
-      case (slot[lane].b_code)
+      case (slot.b_code)
         4'd1:    value = 31'(pair_held[29:0]);
         4'd2:    value = 31'(pair_held[45:30]);
         4'd3:    value = 31'(pair_held[61:46]);
@@ -196,16 +198,16 @@ module mcc_sequencer
 
     always_ff @(posedge clk) begin
       if (issue[lane]) begin
-        rd_addr[2*lane] <= remap(slot[lane].read_a, shift_load, shift_sweep);
-        rd_addr[2*lane+1] <= remap(slot[lane].read_b, shift_load, shift_sweep);
-        iss_b_stage[lane] <= slot[lane].b_code != 4'd0;
+        rd_addr[2*lane] <= remap(slot.read_a, shift_load, shift_sweep);
+        rd_addr[2*lane+1] <= remap(slot.read_b, shift_load, shift_sweep);
+        iss_b_stage[lane] <= slot.b_code != 4'd0;
         iss_value[lane] <= value;
-        iss_addend[lane] <= slot[lane].addend;
-        iss_sub[lane] <= slot[lane].sub;
-        iss_x11[lane] <= slot[lane].x11;
-        iss_wb[lane] <= slot[lane].wb;
-        iss_wb_addr[lane] <= remap(slot[lane].wb_addr, shift_load, shift_sweep);
-        iss_tag[lane] <= slot[lane].tag;
+        iss_addend[lane] <= slot.addend;
+        iss_sub[lane] <= slot.sub;
+        iss_x11[lane] <= slot.x11;
+        iss_wb[lane] <= slot.wb;
+        iss_wb_addr[lane] <= remap(slot.wb_addr, shift_load, shift_sweep);
+        iss_tag[lane] <= slot.tag;
       end
     end
   end
