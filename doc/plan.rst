@@ -6,23 +6,23 @@ Jambolan-MCC is the memory-consistency checker slice of the prover accelerator, 
 Units
 -----
 
-The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports.
+The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports. The cell counts below are those of the first synthesis at three lanes (60,389 cells with the macros, 13,200 um2). A fourth lane adds one lane and two read and one write port to the file, about 12,900 cells, so three lanes come nearer the planned 52,000 and ``LANES`` is set to 3.
 
 ===============  =====================================================================  ==============
-module           contents                                                               cells (est.)
+module           contents                                                               cells
 ===============  =====================================================================  ==============
-mcc_reset        reset synchronizer (``mcc_sync``), core and port reset stages           small
-mcc_decoder      record input buffer at the pins, opcode decode, field checks, CFG      2,500
+mcc_reset        reset synchronizer (``mcc_sync``), core and port reset stages           7
+mcc_decoder      record input buffer at the pins, opcode decode, field checks, CFG      1,576
                  coefficient register
-mcc_access       page state, SRAM read-modify-write, timestamp compare, load and        3,000
+mcc_access       page state, SRAM read-modify-write, timestamp compare, load and        3,196
                  sweep word traffic, staging queue of pairs
-mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read       2,000
+mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read       1,078
                  multiplexer and read register
-mcc_stream       load stream input and header match, sweep and product output           2,500
+mcc_stream       load stream input and header match, sweep and product output           3,463
                  buffers at the pins, product capture and status
-mcc_lane         Montgomery multiply-accumulate lane, eight stages                      8,000 each
-mcc_regfile      48 x 31 bits, 2·LANES read and LANES write ports                       15,000
-mcc_sequencer    modulo-scheduled issue from static tables, staging registers           3,000
+mcc_lane         Montgomery multiply-accumulate lane, eight stages                      9,579 each
+mcc_regfile      48 x 31 bits, 2·LANES read and LANES write ports                       19,363
+mcc_sequencer    modulo-scheduled issue from static tables, staging registers           2,924
 mcc_clock_gate   wrapper around the kit's ICG cell                                       1 cell
 mcc_sync         two-stage synchronizer                                                  2 flops
 mcc_sram         one bank, ``fakeram_256x64`` behind its own clock gate                  macro
@@ -79,13 +79,14 @@ Lane pipeline
 stage  work
 =====  ===========================================================================
 R      register file read (the sequencer's issue register drives the read addresses)
-M1     31 x 31 partial products and compression
-M2     final 62-bit add
-M3     Montgomery reduction, first half
-M4     reduction, second half, conditional subtract
-A1     optional x11 and its reduction mod p
-A2     accumulate: addend (zero, the lane accumulator, or an entry read with the
-       operands) plus or minus the product, mod p
+M1     31 x 31 partial products, reduced to four rows by 4:2 compressors
+M2     last 4:2 row and the 62-bit prefix add
+M3     Montgomery quotient and fold, in the subtractive form with p^-1 = 17·2^27 + 1
+M4     add p when the fold is negative, start of x11 (x + 2x + 8x and the quotient
+       estimate from x[30:27])
+A1     end of x11 and its reduction mod p, negation for a subtract, choice of the
+       addend other than the accumulator
+A2     accumulate: the addend plus the product, mod p (the accumulator loop alone)
 W      the accumulator drives the lane's write port
 =====  ===========================================================================
 
@@ -113,7 +114,7 @@ Each of entries 0 to 46 has its own clock gate, enabled when any write port addr
 Schedules
 ---------
 
-The sequencer issues from static modulo schedules. Each kind of work has a table, for each lane count, that gives each lane's operation in each cycle of the interval together with the iteration (stage) it belongs to. The tables are written by a committed generator, which also checks read and write ports, register file entries and their lifetimes across overlapping iterations, the 8-cycle recurrence, that no coefficient of R, W or Q is overwritten before the last read of its old value, and that the x11 flags fall exactly on the terms with i + j ≥ 4.
+The sequencer issues from static modulo schedules. Each kind of work has a table, for each lane count, that gives each lane's operation in each cycle of the interval together with the iteration (stage) it belongs to. The PAIR table spans two intervals, and its temporaries alternate between entries 28 to 35 and 36 to 43 by iteration parity. CFG_GAMMA keeps Gm in entries 44 to 46 and 28, so every writable entry is used. All staging reads fall in the first interval, so the sequencer holds one pair at a time. A command wins over a pair offered in the same idle cycle, pairs start only at interval boundaries, and ``idle`` rises in the cycle after the last write-back. The captures at CLOSE_END are not issued in tag order, so the product engine places them by tag. The tables are written by a committed generator, which also checks read and write ports, register file entries and their lifetimes across overlapping iterations, the 8-cycle recurrence, that no coefficient of R, W or Q is overwritten before the last read of its old value, and that the x11 flags fall exactly on the terms with i + j ≥ 4.
 
 =========  ===========================================================  ================
 kind       work                                                         interval
