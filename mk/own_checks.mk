@@ -1,0 +1,42 @@
+# OWN SIGN-OFF CHECKS
+# Scan shift, SLVT share and register file slack, which signoff does not measure.
+OWN := build/own
+OWN_OPENROAD := openroad -exit -no_init -threads 2
+CHECK_DB ?= build/flow/6_final.odb
+REGFILE_SDC ?= constraints/func.sdc
+REGFILE_SPEF ?=
+
+# A bad input must fail with the expected message, or the check itself is broken.
+define expect_failure
+	@mkdir -p $(OWN); \
+	if $(2) > $(OWN)/$(1).log 2>&1; then \
+	  tail -20 $(OWN)/$(1).log; \
+	  echo "$(1): the bad input passed"; \
+	  exit 1; \
+	fi; \
+	if ! grep -q '$(3)' $(OWN)/$(1).log; then \
+	  tail -20 $(OWN)/$(1).log; \
+	  echo "$(1): the bad input failed, but not with '$(3)'"; \
+	  exit 1; \
+	fi; \
+	echo "$(1): the bad input fails as it must: $$(grep -m 1 '$(3)' $(OWN)/$(1).log)"
+endef
+
+# SCAN SHIFT
+scan-shift:
+	tools/scan_shift/run $(CHECK_DB) $(OWN)/scan_shift
+	$(call expect_failure,scan-shift-bad,tools/scan_shift/run $(CHECK_DB) $(OWN)/scan_shift_bad tests/cases/scan_enable_tied_off.tcl,^mismatch  chain)
+
+# SLVT SHARE
+slvt-share:
+	SLVT_DB=$(CHECK_DB) $(OWN_OPENROAD) tools/slvt_share.tcl
+	$(call expect_failure,slvt-share-bad,env SLVT_DB=$(CHECK_DB) SLVT_CASE=tests/cases/slvt_regfile_swapped.tcl $(OWN_OPENROAD) tools/slvt_share.tcl,SLVT share [0-9.]*% is over)
+
+# REGISTER FILE SLACK
+regfile-slack:
+	REGFILE_DB=$(CHECK_DB) REGFILE_SDC=$(REGFILE_SDC) REGFILE_SPEF=$(REGFILE_SPEF) $(OWN_OPENROAD) tools/regfile_slack.tcl
+	$(call expect_failure,regfile-slack-bad,env REGFILE_DB=$(CHECK_DB) REGFILE_SDC=tests/cases/regfile_no_group.sdc $(OWN_OPENROAD) tools/regfile_slack.tcl,path group regfile missing)
+
+own-checks: scan-shift slvt-share regfile-slack
+
+.PHONY: scan-shift slvt-share regfile-slack own-checks
