@@ -1,0 +1,21 @@
+source flow/settings.tcl
+open_stage 5_2_route
+set ::clock_tree_built 1
+read_constraints
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_constrained
+check_placement -verbose
+
+# DATABASE
+# Extraction drops the router's patches, so the database and DEF are written first.
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 6_final

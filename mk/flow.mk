@@ -1,0 +1,81 @@
+# PHYSICAL FLOW
+
+FLOW := build/flow
+ORFS_RESULTS := $(CURDIR)/$(FLOW)/orfs/results/asap7/jambolan_mcc/base
+OPENROAD := openroad -exit -no_init -threads 8
+FLOW_RTL := $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl.f 2>/dev/null)
+
+# The platform sets its own DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
+# scan twin, and ICG and SDF cells enter only by RTL and the scan swap.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# SYNTHESIS
+$(FLOW)/1_synth.v: rtl.f $(FLOW_RTL) flow/config.mk constraints/func.sdc
+	mkdir -p $(FLOW)/logs
+	set -o pipefail; $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW)/orfs \
+	  LANES=$(LANES) NUM_CORES=8 DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(FLOW)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_RESULTS)/../../../../reports/asap7/jambolan_mcc/base/synth_stat.txt $(FLOW)/1_synth_stat.txt
+
+# OPENROAD STAGES
+# Each stage reads the database of the one before it and writes its own, so make restarts from the
+# first stage whose script, settings or input changed.
+STAGE_INPUTS := flow/settings.tcl constraints/func.sdc
+
+define stage
+$(FLOW)/$(1).odb: $(2) flow/$(3).tcl $(STAGE_INPUTS)
+	mkdir -p $(FLOW)/logs
+	set -o pipefail; $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
+endef
+
+$(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.v,floorplan))
+$(eval $(call stage,2_2_scan,$(FLOW)/2_1_floorplan.odb,scan_swap))
+$(eval $(call stage,2_3_macros,$(FLOW)/2_2_scan.odb,macros))
+$(eval $(call stage,2_4_pins,$(FLOW)/2_3_macros.odb,pins))
+$(eval $(call stage,2_5_taps,$(FLOW)/2_4_pins.odb,taps))
+$(eval $(call stage,2_6_grid,$(FLOW)/2_5_taps.odb,grid))
+$(eval $(call stage,3_1_global,$(FLOW)/2_6_grid.odb,place_global))
+$(eval $(call stage,3_2_stitch,$(FLOW)/3_1_global.odb,scan_stitch))
+$(eval $(call stage,3_3_place,$(FLOW)/3_2_stitch.odb,place_detail))
+
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_6_grid.odb
+place: $(FLOW)/3_3_place.odb
+
+# CHECKS
+# Each check passes on the placed database and must fail on its bad case from tests/cases.
+PLACED := $(FLOW)/3_3_place.odb
+STAGE_CASES := stage_unmatched_name stage_unclocked_flop stage_loose_supply stage_overlapping_bank
+
+check-floorplan: $(PLACED)
+	mkdir -p $(FLOW)/checks
+	FLOORPLAN_DB=$(PLACED) $(OPENROAD) tools/check_floorplan.tcl
+	! FLOORPLAN_DB=$(PLACED) FLOORPLAN_CASE=tests/cases/floorplan_turned_bank.tcl \
+	  $(OPENROAD) tools/check_floorplan.tcl > $(FLOW)/checks/floorplan_turned_bank.log 2>&1
+	grep -q "FAIL  bank 2 orientation R0" $(FLOW)/checks/floorplan_turned_bank.log
+
+check-stage: $(PLACED)
+	mkdir -p $(FLOW)/checks
+	STAGE_DB=$(PLACED) $(OPENROAD) tools/check_stage.tcl
+	for case in $(STAGE_CASES); do \
+	  ! STAGE_DB=$(PLACED) STAGE_CASE=tests/cases/$$case.tcl \
+	    $(OPENROAD) tools/check_stage.tcl > $(FLOW)/checks/$$case.log 2>&1 || exit 1; \
+	  grep -q "^Error: " $(FLOW)/checks/$$case.log || exit 1; \
+	  echo "$$case: rejected"; \
+	done
+
+early: $(PLACED)
+	signoff run signoff/jambolan_mcc.toml --early $(PLACED)
+
+picture: $(PLACED)
+	PICTURE_DB=$(PLACED) PICTURE_BOXES=$(FLOW)/3_3_place.boxes $(OPENROAD) tools/layout_picture.tcl
+	$(PYTHON_EXE) tools/layout_picture.py $(FLOW)/3_3_place.boxes $(FLOW)/3_3_place.png
+
+flow-ci: check-floorplan check-stage early
+
+clean-flow:
+	rm -rf $(FLOW)
+
+.PHONY: synth floorplan place check-floorplan check-stage early picture flow-ci clean-flow
