@@ -262,7 +262,9 @@ def write_cases(directory, cases):
 
 def compare_trees(generated, committed):
     problems = []
-    names = sorted(set(os.listdir(generated)) | set(os.listdir(committed)))
+    # Loose files beside the case folders are inputs of other checks.
+    committed_folders = {name for name in os.listdir(committed) if os.path.isdir(os.path.join(committed, name))}
+    names = sorted(set(os.listdir(generated)) | committed_folders)
     names = [name for name in names if name != "README.rst"]
     if not names:
         problems.append("no cases found")
