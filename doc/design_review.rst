@@ -56,9 +56,10 @@ PR-2   With ``swp_ready`` and ``prd_ready`` registered at    medium    Both driv
        the pin, an output flop cannot know whether its                 their pins directly, budgeted in the        south input timing at sign-off.
        beat was taken, so beats are lost, repeated or                  441 ps inside the south edge.
        withdrawn.
-PR-3   A reset during a CFG conversion leaves a half-        medium    Reset clears both challenges. A page        ``reset_during_cfg``.
+PR-3   A reset during a CFG conversion leaves a half-        medium    Reset clears both challenges. A page        ``reset_during_cfg``,
        written γ power, and the page is fingerprinted                  opened without both is flagged
        with mixed challenges.                                          NO_CHALLENGE and its products are zero.
+                                                                                                                   ``reset_after_challenges``.
 =====  ====================================================  ========  ==========================================  ==========================================
 
 Second review

@@ -62,13 +62,13 @@ two load or sweep words              58        60 in 20 cycles
 
 Both kinds of work therefore use one schedule, a *pair iteration*: two tuples folded into two accumulators X0 and X1, every 60/LANES cycles.
 
-=========  ================  =====  =====
-mode       tuple 0 / tuple 1 X0     X1
-=========  ================  =====  =====
-ACCESS     old / new         R      W
-LOAD       word 2k / 2k + 1  W      Q
-SWEEP      word 2k / 2k + 1  R      Q
-=========  ================  =====  =====
+=========  ==================  =====  =====
+mode       tuple 0 / tuple 1   X0     X1
+=========  ==================  =====  =====
+ACCESS     old / new           R      W
+LOAD       word 2k / 2k + 1    W      Q
+SWEEP      word 2k / 2k + 1    R      Q
+=========  ==================  =====  =====
 
 A step's four chains close about 16 cycles after the step begins, which fits one step per accumulator per iteration. In a load or sweep the second word of each pair goes to the partial product Q, so each accumulator still sees one step an iteration. At the end of the load Q is multiplied into W and set back to one. At the end of the sweep it is multiplied into R.
 
