@@ -36,7 +36,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through global placement and scan stitching, holds the result to the floorplan and scan targets, and runs `signoff --early` on it.
+It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets, and runs `signoff --early` on it. From a clean checkout it took 11 minutes 39 seconds on this machine (8 threads for the flow, 4 for `signoff`), and gave the run 3 figures again.
 
 Other targets: `make bench` (the testbench alone), `make model` (Murphi models, outside CI), `make place` (flow through detailed placement), `make own-checks CHECK_DB=...` (scan shift, SLVT share, register file slack on a database).
 
