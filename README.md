@@ -8,14 +8,14 @@ The picture is the placed database of run 3, cells coloured by unit: banks (grey
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model and protocol models are complete at full size, and the flow reaches placement. Clock tree, routing, GDS and a whole `signoff run` have not been run yet. Figures below come from commit `5740e24` and name their run (`runs/README.rst`).
+The design is **not signed off**. The RTL, testbench, reference model and protocol models are complete at full size, and the flow reaches placement with every path group inside the period. One trial of the clock tree stage left -4.6 ps on the register file group (run 4). Routing, GDS and a whole `signoff run` have not been run yet. Figures below come from commit `5740e24` and name their run (`runs/README.rst`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | period | 938 ps | 938 ps in every run | all |
 | setup at SS 0.63 V 100 C, OCV 5% | slack ≥ 0 | +1.8 ps | run 3, placement, ideal clock |
 | register file group worst setup slack | ≥ 0, no exceptions | +1.8 ps | run 3, placement, ideal clock |
-| hold at SS and FF | slack ≥ 0 | not measured after a clock tree | none |
+| hold at SS and FF | slack ≥ 0 | -4.5 ps after the tree trial, placement parasitics | run 4 |
 | access interval | ≤ 20 cycles (3 lanes) | 20.000 cycles | bench workload |
 | swept word interval | ≤ 10 cycles (3 lanes) | 9.958 cycles | bench workload |
 | lanes | 2 to 4 | 3 | first synthesis |
