@@ -235,7 +235,7 @@ east part     the sequencer and pair queue at the west end, then lane 0, the reg
               the south edge
 ============  ==================================================================================
 
-Each macro pair takes 2 x 16.72 + 14 = 47.4 um, so the bank row is about 190 um long and leaves about 14 um of rows above the macros at a 56 um core height. Standard cells in that band and in the channels carry the control side, which is small (about 8,000 cells), so the east part holds the compute core at a lower density. The register file gets a partial placement blockage that caps it near 50%, and the channels get soft blockages at their mouths so that the placer does not crowd the macro pins.
+Each macro pair takes 2 x 16.72 + 14 = 47.4 um, so the bank row is about 190 um long and leaves about 14 um of rows above the macros at a 56 um core height. Standard cells in that band and in the channels carry the control side, which is small (about 8,000 cells), so the east part holds the compute core at a lower density. The register file's slice gets a partial placement blockage that caps it near 50% during global placement, and each bank channel a 40% cap, so that the bank bus and read multiplexer stay next to the macro pins without crowding them. The caps are taken off before legalization, because the detailed placer treats a partial blockage as a hard one.
 
 ==========  ======  =============================================================
 pins        edge    placement

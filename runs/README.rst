@@ -14,4 +14,4 @@ run  commit      stage reached         WNS (ps)     TNS (ps)    regfile WNS     
 
 Runs 1 and 2 used flow scripts that were not yet committed, so their commit column names the RTL they placed. Cells and area are standard cells without the eight macros, after placement and repair. Utilization counts cells, taps and macros over the core. The first synthesis gave 60,389 cells with the macros at three lanes, and the die is 436.00 x 62.10 um (27,076 um2) with a 434.92 x 57.78 um core.
 
-Records: run 1 and 2 in ``first_placement.rst``, run 3 in ``placement_met.rst``, run 4 in ``cts_trial.rst``. The layout picture ``layout.png`` is run 3, with cells coloured by unit.
+Records: run 1 in ``place_1.rst``, run 2 in ``place_2.rst``, run 3 in ``placement_met.rst``, run 4 in ``cts_trial.rst``. Run 1's timing is not meaningful: its detailed placement never finished, and its global placement figures came from a view in which ``scan_en`` was one long buffer chain. The layout picture ``layout.png`` is run 3, with cells coloured by unit.

@@ -15,14 +15,14 @@ The first gate of the multiplexer sat at x = 408 um, 400 um east of bank 0, and 
 
 The channels now get a 40% density cap for global placement instead of a soft blockage, so the bank bus and read multiplexer sit next to the pins, and the channel mouths stay open. We also compared the placer without timing-driven mode: it took 33 s against about 10 minutes and, after repair, gave the better slack (placement 3), so the flow uses it.
 
-=================  ===========  ===========
-figure             placement 2  placement 3
-=================  ===========  ===========
-WNS (ps)           -163.8       +1.8
-TNS (ps)           -686.5       0
-register file (ps) +89.9        +1.8
-hold (ps, ideal)   -14.6        -15.5
-cells              61,784       61,613
-cell area (um2)    8,507        8,405
-global placement   10 min       0.5 min
-=================  ===========  ===========
+==================  ===========  ===========
+figure              placement 2  placement 3
+==================  ===========  ===========
+WNS (ps)            -163.8       +1.8
+TNS (ps)            -686.5       0
+register file (ps)  +89.9        +1.8
+hold (ps, ideal)    -14.6        -15.5
+cells               61,784       61,613
+cell area (um2)     8,507        8,405
+global placement    10 min       0.5 min
+==================  ===========  ===========

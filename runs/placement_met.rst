@@ -1,7 +1,7 @@
 Placement within the period (run 3)
 ===================================
 
-Run 3 is the flow of commit 5740e24 through detailed placement. Global placement now runs in plain wirelength mode from start positions that seed each unit in its region, and timing is repaired once after it, on the stitched database. The whole flow from synthesis to detailed placement took about 6 minutes on 8 threads, against about 30 minutes for global placement alone in run 1.
+Run 3 is the flow of commit 5740e24 through detailed placement. Global placement now runs in plain wirelength mode from start positions that seed each unit in its region, the bank channels carry a 40% density cap in place of soft blockages, and timing is repaired once after it, on the stitched database. The whole flow from synthesis to detailed placement took about 6 minutes on 8 threads, against about 30 minutes for global placement alone in run 1.
 
 At SS with an ideal clock and placement parasitics, every path group meets the period::
 
