@@ -26,7 +26,7 @@ The design is **not signed off**. The RTL, testbench, reference model and protoc
 | static IR drop | ≤ 3% per rail | not measured | none |
 | DRC, LVS, antennas | clean | not run | none |
 
-What passes now: `signoff run signoff/jambolan_mcc.toml --only lock,design,bench,coverage,mutants` (99.5% of lines, 97.2% of branches, 27 of 30 mutants and 20 of 20 control mutants caught), the schedule checker, the known-answer vectors, the four-state reset check, both Murphi models, and the own checks on the placed database (scan shift through all eight chains, SLVT share, register file slack). What is open is listed in `signoff/pending` and in the run table (`runs/README.rst`).
+What passes now: `signoff run signoff/jambolan_mcc.toml --only lock,design,bench,coverage,mutants` (99.5% of lines, 97.2% of branches, 27 of 30 mutants and 20 of 20 control mutants caught), the schedule checker, the known-answer vectors, the four-state reset check, both Murphi models, and the own checks on the stitched database of run 2 (scan shift through all eight chains, SLVT share, register file slack). RTL freeze is not declared yet. What is open is listed in `signoff/pending` and in the run table (`runs/README.rst`).
 
 ## Build and test
 
