@@ -31,4 +31,6 @@ utilization              56.4%     58.7%
 SLVT share               23.4%     21.6%
 =======================  ========  ========
 
-Not run: routing and extraction. A trial global route of run 3 (M2 to M7, 0.25 adjustment) was still removing overflow after 36 of its 50 extra iterations at the end of the session, with routing resources reduced by 25 to 32% on each layer and a largest net of 1,276 pins. Congestion must be read from its map before any detailed route.
+Not run: detailed routing and extraction. A full global route of run 3 (M2 to M7, 0.25 adjustment) ran 88.5 minutes and ended with 253,406 overflow. The first pass overflowed by 72,293 at a 0.25 adjustment and by 19,625 at 0.10. Every overflow lies between x = 250 and 350 um, in the register file's slice, and most of the nets involved are inside ``u_regfile``. The east-west layers carry the load (M2 74%, M4 60%, M6 49% against M5 12% and M7 0.2%), because with signals stopping at M7 only M2, M4 and M6 run along the strip. With global-route parasitics the register file read is -1,006 ps. This needs a change to the register file's structure or to the east-west traffic across it, not a flow setting, and no detailed route should start before it.
+
+In this run the register clock arrivals at SS were 418 to 555 ps against the 300 ps planned. Balancing put about 200 ps of delay buffers at the root of the ungated register tree, which is why the reset flops arrive at 494 ps. The 308 ps in the skew report is measured against clock-gate clock pins, not between registers.

@@ -8,7 +8,7 @@ The picture is the placed database of run 3, cells coloured by unit: banks (grey
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model and protocol models are complete at full size, and the flow reaches placement with every path group inside the period. One trial of the clock tree stage left -4.6 ps on the register file group (run 4). Routing, GDS and a whole `signoff run` have not been run yet. Figures below come from commit `5740e24` and name their run (`runs/README.rst`).
+The design is **not signed off**. The RTL, testbench, reference model and protocol models are complete at full size, and the flow reaches placement with every path group inside the period. One trial of the clock tree stage left -4.6 ps on the register file group (run 4). A trial global route of the placement ended with 253,406 overflow, all of it in the register file's slice (run 4 record), so the register file's structure must change before routing. Routing, GDS and a whole `signoff run` have not been run yet. Figures below come from commit `5740e24` and name their run (`runs/README.rst`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
