@@ -128,6 +128,122 @@ dict for {name clock_pin} $gate_names {
   }
 }
 
+# STRAY REGISTERS
+# The builder's clusters can take a register from far away: on run 7's placement, a leaf of the ungated
+# registers at x = 30 um also drove a sweep output register at x = 116 um, and another leaf drove a read
+# address register of copy 1 86 um from its other registers; both had the slowest clock pins before
+# routing and the latest arrivals. A register farther than $clock_stray_distance um from its leaf buffer
+# moves to the nearest leaf of the same tree that drives registers only, if that leaf is less than half
+# as far. A tree is named by the net above its builder's buffers: the port, a clock gate's output, or
+# the ungated registers' root.
+proc clock_tree_name {net} {
+  while {[string match clknet_* [$net getName]]} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set registers 1
+  set sinks 0
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {(^|/)clkload[0-9]+$} [$inst getName]]} {
+      continue
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      incr sinks
+    } else {
+      set registers 0
+    }
+  }
+  if {!$registers || !$sinks || $driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+  dict lappend leaves [clock_tree_name $net] [list $net $driver]
+}
+set strays 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {tree members} $leaves {
+  if {[llength $members] < 2} continue
+  foreach member $members {
+    lassign $member net driver
+    lassign [$driver getLocation] driver_x driver_y
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} continue
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $clock_stray_distance * $dbu} continue
+      set best ""
+      set best_distance $distance
+      foreach other $members {
+        lassign [[lindex $other 1] getLocation] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best [lindex $other 0]
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne "" && 2 * $best_distance < $distance} {
+        $pin disconnect
+        $pin connect $best
+        incr strays
+        puts [format "clock stray: [[$pin getInst] getName] from [$net getName] (%.1f um) to [$best getName] (%.1f um)" \
+          [expr {$distance / double($dbu)}] [expr {$best_distance / double($dbu)}]]
+      }
+    }
+  }
+}
+puts "clock strays: $strays registers moved to a nearer leaf"
+
+# LEAF PLACEMENT
+# The builder puts a leaf buffer at its branch point, which can lie far from the registers it drives:
+# in run 7 one leaf of the bank read registers sat 44 um and two banks away from its nine registers,
+# whose clock pins then saw 93 ps of slew at TT against 60 ps. A leaf buffer that drives registers
+# only is moved to the centre of its registers when it lies more than $clock_leaf_offset um from it,
+# with the builder's load cells on its net, so that the long wire is the one its stronger parent drives.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  set points {}
+  set leaf 1
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {(^|/)clkload[0-9]+$} [$inst getName]]} {
+      lappend loads $inst
+    } elseif {[regexp {^(SDF|DFF|ICG|DLL)} [[$inst getMaster] getName]]} {
+      lassign [$pin getAvgXY] found x y
+      lappend points [list $x $y]
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || ![llength $points] || ![regexp {^clkbuf_} [$driver getName]]} continue
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  lassign [$driver getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) <= $clock_leaf_offset * [$block getDbUnitsPerMicron]} continue
+  foreach inst [concat [list $driver] $loads] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr moved_leaves
+}
+puts "clock leaves: $moved_leaves moved to their registers"
+
 # Path of a net from the clock port, as the list of cells that drive it.
 set clock_paths [dict create]
 proc clock_path {net} {

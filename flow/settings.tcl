@@ -46,6 +46,8 @@ set regfile_fill 0.48                  ;# cell area over the slice, below the ca
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_gate_sinks 64                ;# registers on one clock gate at most
+set clock_leaf_offset 5.0              ;# um, from a leaf buffer to its registers' centre at most
+set clock_stray_distance 30.0          ;# um, from a leaf buffer to a register before it looks for a nearer leaf
 set hold_margin 10                     ;# ps, for flat timing at the top
 
 # ROUTING
@@ -55,6 +57,9 @@ set routing_adjustment 0.25
 
 # FINISH
 set final_stage 7_eco                  ;# the ECO stage's database is the one handed off
+set eco_rounds 2                       ;# repair rounds on the routed database
+set eco_setup_margin 10                ;# ps, for what rerouting the changed nets costs
+set eco_route_retries 5                ;# reroutes that may each add a pin's nets after DRT-1231
 # Each flavour fills its own gaps (DPL-0050 with LVT fill alone).
 set fill_cells {}
 foreach flavor $flavors {
