@@ -2,81 +2,151 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 open_stage 6_final
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
-report_stage 7_before_eco
-
-# PLACEMENT BEFORE
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
-# REPAIR
-# Timing is repaired on the extracted parasitics, with incremental global routing for what changes.
-remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-
-# SHIFT MODE
-# Shift holds scan_en high and has its own port delays, so its hold checks are repaired in their own turn.
-read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin $hold_margin
-read_constraints
-
-# LEGALIZATION
-# Cells that kept their master stay where they are, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+read_parasitics $build/6_final.spef
+report_stage 7_0_before_eco
 
-# WIRES TO REDO
-# Rerouting only the nets of new, resized or moved cells stopped in run 7 on a pin that no change had
-# touched (DRT-1231, no access point for an SE pin in copy 1), so every signal wire is routed again
-# along the kept guides.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr touched
+# DETAILED ROUTE WITH RETRIES
+# On a routed database the router can stop on a pin that no change touched, with no access point
+# for it (DRT-1231; run 7, an SE pin in register file copy 1). That pin's nets are routed again too,
+# and the router runs once more, at most $eco_route_retries times.
+proc route_changed {round} {
+  global block build eco_route_retries
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $build/reports/7_eco_${round}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= $eco_route_retries || ![llength $pins]} {
+      error "eco round $round: detailed route failed: $message"
+    }
+    set nets 0
+    foreach {line pin_name} $pins {
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco round $round: no instance $inst_name for the pin that the router could not reach"
+      }
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+      puts "eco round $round: $pin_name had no access point; $nets nets of $inst_name to route again"
+    }
   }
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
-# DETAILED ROUTE
-detailed_route \
-  -output_drc $build/reports/7_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # PLACEMENT BEFORE
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_supplies
-check_placement -verbose
+  # REPAIR
+  # Timing is repaired on the extracted parasitics, with incremental global routing for what changes.
+  # New nets have no extracted parasitics until they are routed (EST-0027), and routing them cost the
+  # port path 7.5 ps in a trial of a second round on run 7, so setup is repaired to a margin.
+  remove_fillers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # SHIFT MODE
+  # Shift holds scan_en high and has its own port delays, so its hold checks are repaired in their own turn.
+  read_sdc constraints/shift.sdc
+  repair_timing -hold -hold_margin $hold_margin
+  read_constraints
+
+  # LEGALIZATION
+  # Cells that kept their master stay where they are, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES TO REDO
+  # The nets of new, resized or moved cells are routed again, and with them every other net of each
+  # cell that those nets reach, its clock too: a kept wire of the same cell can hold the only access
+  # point of a pin that the new route must reach. In trials of this stage on run 7's database, the
+  # router stopped on DRT-1231 at the scan enable pin of a register file flop, first with only the
+  # changed nets rerouted and again with all of that flop's nets but its clock; with its clock net
+  # rerouted too it went on. Every other wire stays as it was (run 7 routed every wire again and its
+  # clock trunk moved, which left hold misses of up to 7.4 ps at FF).
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set touched $changed
+  foreach net [dict values $changed] {
+    foreach pin [$net getITerms] {
+      foreach other [[$pin getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && ![$other_net isSpecial]} {
+          dict set touched [$other_net getName] $other_net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: [dict size $changed] changed nets"
+  puts "eco round $round: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/7_eco_${round}_congestion.rpt
+  route_changed $round
+
+  # FILL AND PARASITICS
+  filler_placement $fill_cells
+  global_connect
+  check_supplies
+  check_placement -verbose
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_eco.spef
+  read_parasitics $build/7_eco.spef
+  report_stage 7_${round}_eco
+}
 
 # DATABASE
 save_stage 7_eco
 write_def $build/7_eco.def
 write_verilog $build/7_eco.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
 report_stage 7_eco
