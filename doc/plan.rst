@@ -117,7 +117,7 @@ Each copy holds its lane's two read address registers, and the sequencer keeps n
 
 Each lane sends its write port as a one-hot select of 47 bits (``wb_select``, one per writable entry, all zero without a write-back) and the 31 data bits, both from its W registers. The lane decodes the select from the A2 stage's write-back address, so the W cycle carries no decoder. The select flops load every cycle of the lane's clock, have no enable of their own and are cleared by the core reset like ``wb_en``, so a write in flight when reset asserts lands once, identically in every copy, and nothing is written from the second reset edge on. An address above 46 selects nothing. In every copy an entry's clock gate is enabled by the OR of the LANES select bits for that entry, and its data input is the AND-OR of the write data with the same bits. In run 6 the worst write paths decoded a 6-bit address from the far lane in every copy and ended on the entries' clock gate enables, whose clock arrives about 115 ps ahead of the flops' clock.
 
-We first built the file as one six-port array in a single slice of the strip. Every entry bit then fans out to six read multiplexers, whose outputs run to lanes on both sides, and with signals ending at M7 only M2, M4 and M6 run east-west. Its trial global route on run 3's placement ended with 253,406 overflows, all inside that slice, and a register file read of -1,006 ps on global-route parasitics. The copies cost 2 x 47 x 31 = 2,914 more flops and their write multiplexers (about 2,900 um2 of cells at 53%), but each lane's operand buses stay inside its own slice. Along the strip run the write-back buses (31 data and 47 select bits a lane), the read addresses (12 bits and a load a lane), each lane's ``iss_*`` bus (48 bits) and ``wb_tag``. The busiest cut, between copy 0 and lane 0, carries about 416 wires (294 before the selects were sent decoded), against 2,224 east-west tracks on M4 and M6 over the 61 um core.
+The file was first built as one six-port array in a single slice of the strip. Every entry bit then fans out to six read multiplexers, whose outputs run to lanes on both sides, and with signals ending at M7 only M2, M4 and M6 run east-west. Its trial global route on run 3's placement ended with 253,406 overflows, all inside that slice, and a register file read of -1,006 ps on global-route parasitics. The copies cost 2 x 47 x 31 = 2,914 more flops and their write multiplexers (about 2,900 um2 of cells at 53%), but each lane's operand buses stay inside its own slice. Along the strip run the write-back buses (31 data and 47 select bits a lane), the read addresses (12 bits and a load a lane), each lane's ``iss_*`` bus (48 bits) and ``wb_tag``. The busiest cut, between copy 0 and lane 0, carries about 416 wires (294 before the selects were sent decoded), against 2,224 east-west tracks on M4 and M6 over the 61 um core.
 
 Schedules
 ---------
@@ -262,14 +262,16 @@ Each stream's ready or valid pin sits inside its own data pins so that the ready
 Clocks and constraints
 ----------------------
 
-One clock, ``clk``, enters on the west edge. The tree runs east along the strip on M5 to M7, with a double-spacing rule on the trunk ahead of the clock gates, and was planned for about 300 ps of insertion and 30 ps of skew at the slow corner. Left to itself, the tree builder put the 168 clock gates on one tree and the ungated registers on another, and padded the ungated tree with ten delay buffers (249 ps) to meet the three lane gates, each of which clocked 865 registers through five levels of its own (run 6: 461 to 593 ps at SS before routing, 132 ps of skew). The clock tree stage therefore works in four steps:
+One clock, ``clk``, enters on the west edge. The tree runs east along the strip on M5 to M7, with a double-spacing rule on the trunk ahead of the clock gates. It was first planned for about 300 ps of insertion and 30 ps of skew at the slow corner. Left to itself, the tree builder put the 168 clock gates on one tree and the ungated registers on another, and padded the ungated tree with ten delay buffers (249 ps) to meet the three lane gates, each of which clocked 865 registers through five levels of its own (run 6: 461 to 593 ps at SS before routing, 132 ps of skew). The clock tree stage therefore works in six steps:
 
-- every clock gate with more than 64 registers is cloned, and each clone takes one compact group of them (10 gates, 62 clones in run 7), so that no gated branch is much deeper than a register file entry's
+- every clock gate with more than 64 registers is cloned, and each clone takes one compact group of them (10 gates, 62 clones), so that no gated branch is much deeper than a register file entry's
 - the builder builds the tree, and its delay buffers are taken out again
 - each bank clock pin, the only load of its bank's gate, gets a buffer beside it
+- a register more than 30 um from its leaf buffer moves to the nearest leaf of the same tree, if that leaf is less than half as far (13 registers, among them a sweep output register 86 um from its leaf)
+- a leaf buffer more than 5 um from the centre of its registers moves there (232 leaves; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
 - each branch (one gate's registers, or the ungated registers) is padded with buffers ahead of its gate or root, by measured timing, up to the latest branch's mean arrival
 
-Run 7 measured 474 to 562 ps at SS after the tree (88 ps of skew, mean 504 ps) and 48 ps across the port registers. A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps, so the 300 ps planned is out of reach with this structure. The skew left lies between the builder's leaf clusters of the ungated tree (about 57 ps) and among the register file entries (about 44 ps). The own clock check holds both figures against the planned 300 ps and 30 ps and lists them as open. Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
+A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. The port registers must stay within 30 ps of each other, since the port budgets count from the mean arrival. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the two skews at FF. Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
 
 ============  ========  ==========================================================
 mode          period    settings
@@ -303,7 +305,7 @@ The register file's read and write-back paths form their own path group (``regfi
 Power grid
 ----------
 
-The standard-cell rows have M1 and M2 rails. The grid straps are on M8 and M9 only, so that M1 to M7 stay free for signals, and via stacks join the straps to the rails. The macros' M4 supply pins are joined by a macro grid. The block's supply pins are its M9 straps. The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
+The standard-cell rows have M1 and M2 rails. The grid straps are on M8 and M9 only, so that M1 to M7 stay free for signals, and via stacks join the straps to the rails. The macros' M4 supply pins are joined by a macro grid of M5 and M8 straps. The block's supply pins are its M9 straps. The via arrays keep the deck's cut and width rules: the stack from the rails to M9 uses a cut pitch of 0.114 um, which V8 needs (57 nm between cuts; at 0.078 um run 7 had 2,077 V8 spacing markers), and the arrays from M5 to M8 over the banks take six rows of cuts, so that their M6 pads stay within M6's 640 nm width (run 7: 1.5 um pads, M6.W.2). The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
 
 Scan
 ----

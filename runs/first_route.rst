@@ -26,7 +26,7 @@ On global-route parasitics the design is far from the period::
 
 The worst register file paths are write enables. Lane 0's write address register drives a decoder in copy 2, about 150 um east, whose AND-OR ends on an entry's clock gate enable. That check is made at the gate's own clock pin, which the tree clocks about 115 ps before the registers so that the gated flops line up with the rest, and the gate wants 57 ps of setup. With placement parasitics the same path had +45 ps. Repair on global-route parasitics (400 endpoints) had not finished its first pass after 40 minutes and was stopped, so the flow now repairs timing only on the routed database.
 
-The fix we take from this is in the RTL. Each lane should send its write-back address already decoded, as one select line per entry, from its W stage register. The long wire then feeds only the OR of three selects at each gate, and the 47 decoders in every copy go away.
+The fix that follows is in the RTL. Each lane should send its write-back address already decoded, as one select line per entry, from its W stage register. The long wire then feeds only the OR of three selects at each gate, and the 47 decoders in every copy go away.
 
 Detailed route
 --------------

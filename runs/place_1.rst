@@ -8,7 +8,7 @@ The first full netlist (60,389 cells at LANES = 3, 6,442 flops) went through the
    [INFO GPL-1003] Routability mode iteration count: 1846
    [INFO GPL-1012] Total routability artificial inflation: 3473.09 (+33.92%)
 
-Detailed placement then ran for more than 15 minutes in rip-up and replace without finishing, and we stopped it. A backtrace showed ``dpl::Opendp::diamondSearch`` under ``ripUpAndReplace``. The detailed placer treats the register file's partial blockage (50% density) as a hard blockage, so every register file cell had to find a site outside the file's slice. With the cap removed, the same placement legalized in one second:
+Detailed placement then ran for more than 15 minutes in rip-up and replace without finishing, and was stopped. A backtrace showed ``dpl::Opendp::diamondSearch`` under ``ripUpAndReplace``. The detailed placer treats the register file's partial blockage (50% density) as a hard blockage, so every register file cell had to find a site outside the file's slice. With the cap removed, the same placement legalized in one second:
 
 .. code-block:: text
 

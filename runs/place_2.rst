@@ -13,7 +13,7 @@ With the fixes of placement 1, global placement (still timing-driven) took about
 
 The first gate of the multiplexer sat at x = 408 um, 400 um east of bank 0, and the wire to it took 496 ps. About 400 of the 1,240 cells of ``u_banks`` had moved to x = 200 to 400 um, near the south edge. They connect only to the banks and to each other. The cause was the soft blockages in the bank channels: the only free rows at the height of the bank pins were east of bank 7, so the density force pushed the multiplexer there.
 
-The channels now get a 40% density cap for global placement instead of a soft blockage, so the bank bus and read multiplexer sit next to the pins, and the channel mouths stay open. We also compared the placer without timing-driven mode: it took 33 s against about 10 minutes and, after repair, gave the better slack (placement 3), so the flow uses it.
+The channels now get a 40% density cap for global placement instead of a soft blockage, so the bank bus and read multiplexer sit next to the pins, and the channel mouths stay open. The placer was also run without timing-driven mode: it took 33 s against about 10 minutes and, after repair, gave the better slack (placement 3), so the flow uses it.
 
 ==================  ===========  ===========
 figure              placement 2  placement 3

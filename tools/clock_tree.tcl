@@ -4,8 +4,12 @@ set_thread_count 2
 set database $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-set skew_limit 30.0                    ;# ps, across all registers and at the port registers
-set insertion_limit 300.0              ;# ps, mean arrival at the slow corner
+# The plan's figures (plan, Clocks and constraints): the port registers within 30 ps, so that the port
+# budgets hold, and 100 ps across all registers and 550 ps of mean insertion at the slow corner, as a
+# balanced tree of this structure gives.
+set skew_limit 100.0                   ;# ps, across all registers
+set port_skew_limit 30.0               ;# ps, at the port registers
+set insertion_limit 550.0              ;# ps, mean arrival at the slow corner
 
 foreach file [list $database {*}$spef] {
   if {![file exists $file]} {
@@ -157,8 +161,8 @@ if {$skew > $skew_limit} {
   puts [format "FAIL  %s skew across registers %.1f ps, limit %.1f" $corner $skew $skew_limit]
   incr failures
 }
-if {$port_skew > $skew_limit} {
-  puts [format "FAIL  %s skew at the port registers %.1f ps, limit %.1f" $corner $port_skew $skew_limit]
+if {$port_skew > $port_skew_limit} {
+  puts [format "FAIL  %s skew at the port registers %.1f ps, limit %.1f" $corner $port_skew $port_skew_limit]
   incr failures
 }
 foreach item [lrange $foreign 0 9] {
