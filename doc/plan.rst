@@ -267,11 +267,11 @@ One clock, ``clk``, enters on the west edge. The tree runs east along the strip 
 - every clock gate with more than 64 registers is cloned, and each clone takes one compact group of them (10 gates, 62 clones), so that no gated branch is much deeper than a register file entry's
 - the builder builds the tree, and its delay buffers are taken out again
 - each bank clock pin, the only load of its bank's gate, gets a buffer beside it
-- a register more than 30 um from its leaf buffer moves to the nearest leaf of the same tree, if that leaf is less than half as far (13 registers, among them a sweep output register 86 um from its leaf)
+- a register more than 30 um from its leaf buffer moves to the nearest leaf under the same clock gate (or the same ungated root), if that leaf is less than half as far (13 registers, among them a sweep output register 86 um from its leaf)
 - a leaf buffer more than 5 um from the centre of its registers moves there (232 leaves; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
 - each branch (one gate's registers, or the ungated registers) is padded with buffers ahead of its gate or root, by measured timing, up to the latest branch's mean arrival
 
-A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. The port registers must stay within 30 ps of each other, since the port budgets count from the mean arrival. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the two skews at FF. Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
+A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
 
 ============  ========  ==========================================================
 mode          period    settings
@@ -305,7 +305,7 @@ The register file's read and write-back paths form their own path group (``regfi
 Power grid
 ----------
 
-The standard-cell rows have M1 and M2 rails. The grid straps are on M8 and M9 only, so that M1 to M7 stay free for signals, and via stacks join the straps to the rails. The macros' M4 supply pins are joined by a macro grid of M5 and M8 straps. The block's supply pins are its M9 straps. The via arrays keep the deck's cut and width rules: the stack from the rails to M9 uses a cut pitch of 0.114 um, which V8 needs (57 nm between cuts; at 0.078 um run 7 had 2,077 V8 spacing markers), and the arrays from M5 to M8 over the banks take six rows of cuts, so that their M6 pads stay within M6's 640 nm width (run 7: 1.5 um pads, M6.W.2). The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
+The standard-cell rows have M1 and M2 rails. The grid straps are on M8 and M9 only, so that M1 to M7 stay free for signals, and via stacks join the straps to the rails. The macros' M4 supply pins are joined by a macro grid of M5 and M8 straps. The block's supply pins are its M9 straps. The via arrays keep the deck's cut and width rules: the stack from the rails to M9 keeps two cuts a layer at a pitch of 0.114 um, the pitch of the banks' M8 to M9 arrays, since V8 needs 97 nm with 40 nm cuts and 57 nm between them (at 0.078 um run 7 had 2,077 V8 spacing markers). The arrays from M5 to M8 over the banks take six rows of cuts at 0.078 um, so that their M6 pads are 444 nm tall, within M6's 640 nm width (run 7: 1.5 um pads with 20 rows, M6.W.2). The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
 
 Scan
 ----

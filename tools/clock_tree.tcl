@@ -4,11 +4,11 @@ set_thread_count 2
 set database $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-# The plan's figures (plan, Clocks and constraints): the port registers within 30 ps, so that the port
-# budgets hold, and 100 ps across all registers and 550 ps of mean insertion at the slow corner, as a
-# balanced tree of this structure gives.
+# The plan's figures (plan, Clocks and constraints): every port register within 30 ps of the mean
+# arrival at all registers, which the port budgets count from, and 100 ps across all registers and
+# 550 ps of mean insertion at the slow corner, as a balanced tree of this structure gives.
 set skew_limit 100.0                   ;# ps, across all registers
-set port_skew_limit 30.0               ;# ps, at the port registers
+set port_offset_limit 30.0             ;# ps, from a port register to the mean of all registers
 set insertion_limit 550.0              ;# ps, mean arrival at the slow corner
 
 foreach file [list $database {*}$spef] {
@@ -153,7 +153,16 @@ if {![llength $port_cells]} {
   error "no port registers found"
 }
 set port_pins [get_pins -of_objects $port_cells -filter "is_clock == 1"]
-lassign [summary "port registers" [arrivals $port_pins]] port_skew port_mean
+set port_arrivals [arrivals $port_pins]
+lassign [summary "port registers" $port_arrivals] port_skew port_mean
+set port_offset 0.0
+foreach value $port_arrivals {
+  if {abs([lindex $value 0] - $mean) > abs($port_offset)} {
+    set port_offset [expr {[lindex $value 0] - $mean}]
+    set port_worst [lindex $value 1]
+  }
+}
+puts [format "port registers   offset from the mean of all registers up to %+.1f ps at %s" $port_offset $port_worst]
 
 # LIMITS
 set failures 0
@@ -161,8 +170,9 @@ if {$skew > $skew_limit} {
   puts [format "FAIL  %s skew across registers %.1f ps, limit %.1f" $corner $skew $skew_limit]
   incr failures
 }
-if {$port_skew > $port_skew_limit} {
-  puts [format "FAIL  %s skew at the port registers %.1f ps, limit %.1f" $corner $port_skew $port_skew_limit]
+if {abs($port_offset) > $port_offset_limit} {
+  puts [format "FAIL  %s port register %.1f ps from the mean of all registers, limit %.1f" $corner $port_offset \
+    $port_offset_limit]
   incr failures
 }
 foreach item [lrange $foreign 0 9] {
