@@ -56,10 +56,14 @@ $(FLOW)/klayout.lyt: mk/flow.mk
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(FLOW)
 
-# The banks have no layout in the kit, so their cells stay empty in the GDS.
-$(FLOW)/7_eco.gds: $(FLOW)/7_eco.odb $(FLOW)/klayout.lyt
+# The banks have no layout in the kit, so their cells stay empty in the GDS. KLayout reads a path
+# whose last point carries its own extension as one polyline and drops the default extension that
+# OpenROAD gives the point before it (run 8: 8 slivers of 6 nm on M2 missing from the GDS), so those
+# points are written as segments of their own first.
+$(FLOW)/7_eco.gds: $(FLOW)/7_eco.odb $(FLOW)/klayout.lyt tools/def_stream_paths.py
+	python3 tools/def_stream_paths.py $(FLOW)/7_eco.def $(FLOW)/7_eco_stream.def
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=jambolan_mcc \
-	  -rd in_def=$(FLOW)/7_eco.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	  -rd in_def=$(FLOW)/7_eco_stream.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_gds.log
 
