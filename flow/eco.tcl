@@ -1,17 +1,22 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-open_stage 6_final
+
+# ROUND
+# Each round runs in a session of its own, from the database of the one before, because extraction
+# drops the router's patches from the database it reads (run 8, whose rounds shared one session, lost
+# them all: 22,721 M2 min-area markers at sign-off).
+set round $::env(ECO_ROUND)
+set start [expr {$round == 1 ? "6_final" : "7_eco_[expr {$round - 1}]"}]
+set target [expr {$round == $eco_rounds ? "7_eco" : "7_eco_$round"}]
+open_stage $start
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
-proc read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$start.spef
 }
-read_parasitics $build/6_final.spef
-report_stage 7_0_before_eco
+report_stage 7_${round}_before
 
 # DETAILED ROUTE WITH RETRIES
 # On a routed database the router can stop on a pin that no change touched, with no access point
@@ -54,99 +59,101 @@ proc route_changed {round} {
   }
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  # PLACEMENT BEFORE
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  # REPAIR
-  # Timing is repaired on the extracted parasitics, with incremental global routing for what changes.
-  # New nets have no extracted parasitics until they are routed (EST-0027), and routing them cost the
-  # port path 7.5 ps in a trial of a second round on run 7, so setup is repaired to a margin.
-  remove_fillers
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-
-  # SHIFT MODE
-  # Shift holds scan_en high and has its own port delays, so its hold checks are repaired in their own turn.
-  read_sdc constraints/shift.sdc
-  repair_timing -hold -hold_margin $hold_margin
-  read_constraints
-
-  # LEGALIZATION
-  # Cells that kept their master stay where they are, so that only new and resized cells move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # WIRES TO REDO
-  # The nets of new, resized or moved cells are routed again, and with them every other net of each
-  # cell that those nets reach, its clock too: a kept wire of the same cell can hold the only access
-  # point of a pin that the new route must reach. In trials of this stage on run 7's database, the
-  # router stopped on DRT-1231 at the scan enable pin of a register file flop, first with only the
-  # changed nets rerouted and again with all of that flop's nets but its clock; with its clock net
-  # rerouted too it went on. Every other wire stays as it was (run 7 routed every wire again and its
-  # clock trunk moved, which left hold misses of up to 7.4 ps at FF).
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  set touched $changed
-  foreach net [dict values $changed] {
-    foreach pin [$net getITerms] {
-      foreach other [[$pin getInst] getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && ![$other_net isSpecial]} {
-          dict set touched [$other_net getName] $other_net
-        }
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco round $round: [dict size $changed] changed nets"
-  puts "eco round $round: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $build/reports/7_eco_${round}_congestion.rpt
-  route_changed $round
-
-  # FILL AND PARASITICS
-  filler_placement $fill_cells
-  global_connect
-  check_supplies
-  check_placement -verbose
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/7_eco.spef
-  read_parasitics $build/7_eco.spef
-  report_stage 7_${round}_eco
+# PLACEMENT BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# REPAIR
+# Timing is repaired on the extracted parasitics, with incremental global routing for what changes.
+# New nets have no extracted parasitics until they are routed (EST-0027), and routing them cost the
+# port path 7.5 ps in a trial of a second round on run 7, so setup is repaired to a margin.
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT MODE
+# Shift holds scan_en high and has its own port delays, so its hold checks are repaired in their own turn.
+read_sdc constraints/shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_constraints
+
+# LEGALIZATION
+# Cells that kept their master stay where they are, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REDO
+# The nets of new, resized or moved cells are routed again, and with them every other net of each
+# cell that those nets reach, its clock too: a kept wire of the same cell can hold the only access
+# point of a pin that the new route must reach. In trials of this stage on run 7's database, the
+# router stopped on DRT-1231 at the scan enable pin of a register file flop, first with only the
+# changed nets rerouted and again with all of that flop's nets but its clock; with its clock net
+# rerouted too it went on. Every other wire stays as it was (run 7 routed every wire again and its
+# clock trunk moved, which left hold misses of up to 7.4 ps at FF).
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set touched $changed
+foreach net [dict values $changed] {
+  foreach pin [$net getITerms] {
+    foreach other [[$pin getInst] getITerms] {
+      set other_net [$other getNet]
+      if {$other_net ne "NULL" && ![$other_net isSpecial]} {
+        dict set touched [$other_net getName] $other_net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco round $round: [dict size $changed] changed nets"
+puts "eco round $round: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/7_eco_${round}_congestion.rpt
+route_changed $round
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+
 # DATABASE
-save_stage 7_eco
-write_def $build/7_eco.def
-write_verilog $build/7_eco.v
-report_stage 7_eco
+# Extraction drops the router's patches, so the database and DEF are written first.
+save_stage $target
+write_def $build/$target.def
+write_verilog $build/$target.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$target.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$target.spef
+}
+report_stage 7_${round}_eco

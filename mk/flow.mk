@@ -43,7 +43,17 @@ $(eval $(call stage,4_cts,$(FLOW)/3_3_place.odb flow/scan_reorder.tcl,cts))
 $(eval $(call stage,5_1_global_route,$(FLOW)/4_cts.odb,global_route))
 $(eval $(call stage,5_2_route,$(FLOW)/5_1_global_route.odb,detail_route))
 $(eval $(call stage,6_final,$(FLOW)/5_2_route.odb,finish))
-$(eval $(call stage,7_eco,$(FLOW)/6_final.odb,eco))
+
+# ECO ROUNDS
+# Each round is a session of its own, since extraction drops the router's patches from the database.
+# There are two rounds, as eco_rounds in flow/settings.tcl says.
+$(FLOW)/7_eco_1.odb: $(FLOW)/6_final.odb flow/eco.tcl $(STAGE_INPUTS)
+	mkdir -p $(FLOW)/logs
+	set -o pipefail; ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco_1.log
+
+$(FLOW)/7_eco.odb: $(FLOW)/7_eco_1.odb flow/eco.tcl $(STAGE_INPUTS)
+	mkdir -p $(FLOW)/logs
+	set -o pipefail; ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco.log
 
 # GDS
 # The KLayout technology finds its LEFs relative to the DEF, so it is written next to it.
