@@ -155,3 +155,33 @@ RC-11  The cell counts predate the change, and the sum       low       Counts re
 =====  ====================================================  ========  ==========================================  ==========================================
 
 This review found sound: the 8-cycle operand read to write-back and the next-cycle read of a written entry (lane 2's address registers load at the same edge as every copy takes the write), two lanes writing different entries while a third reads one of them, writes to entry 47 or above (an all-zero select, dropped in every copy), an idle lane's address registers, the copies' agreement including writes during reset, scan of the added flops, and the clock power of the 120 added flops (about 0.2 mW, estimated). It did not check hold on the shorter select paths at FF.
+
+Clock tree figures and grid rules
+---------------------------------
+
+Run 7's tree missed the planned 300 ps of insertion and 30 ps of skew by structure, and its deck found the grid's via arrays against two rules. The plan was changed to a mean insertion of at most 550 ps at SS, 30 ps for the port registers and 100 ps across all registers, with two more clock tree steps (stray registers to a nearer leaf, leaf buffers to their registers), a cut pitch of 0.114 um in the rail stacks and six rows of cuts in the arrays over the banks. The changed plan was reviewed in the same way, with the requirements and the plan alone.
+
+=====  ====================================================  ========  ==========================================  ==========================================
+id     failing case                                          severity  fix                                         covered by
+=====  ====================================================  ========  ==========================================  ==========================================
+RC-12  Port budgets count from the mean arrival at all       high      Every port register must lie within 30 ps   Own clock check, which now measures the
+       registers, but 30 ps among the port registers does              of the mean of all registers, as signoff    offset from the mean. Run 8: +30.7 ps
+       not bound their distance from that mean. A port                 measures it (limit 46.9 ps there).          at SS, 0.7 ps over and open; +25.1 ps
+       cluster on the early bank leaves could sit 55 ps                                                            at FF.
+       off it and still meet the plan.
+RC-13  A parent that balances to the 550 ps cap while the    high      The plan and the integration notes say      Insertion table in the integration notes,
+       mean is 485 ps loses 65 ps on every input, and no               that the parent balances against the        from run 8's models (XXINS).
+       figure is given at FF.                                          models' insertion at each corner.
+RC-14  "The nearest leaf of the same tree" could belong to   medium    The plan states it: a register moves only   The clock stage names a tree by the net
+       another clock gate, whose enable the register would             to a leaf under the same gate (or clone)    above the builder's buffers, a gate's or
+       then take.                                                      or the same ungated root.                   clone's output or the ungated root.
+RC-15  V8 needs 97 nm with 40 nm cuts, not 114 nm, and one   low       None for the pitch: 0.114 um is the pitch   Run 8 deck: no V8 or M6 marker. The rail stacks have
+       pitch for the whole stack was taken to cost the                 the bank arrays already used without a      1 x 2 cuts a layer before and after.
+       lower cuts a third of their count.                              marker. The stack keeps two cuts a layer,
+                                                                       so no cut is lost.
+RC-16  Six rows of cuts were derived at 0.114 um, where      low       The arrays over the banks keep a 0.078 um   Run 8 deck and the grid probe: M6 pads of
+       they span 624 nm; at the arrays' own 0.078 um eight             pitch, so six rows give 444 nm pads. The    444 nm; IR drop 1.08% VDD, 0.85% VSS
+       rows fit in 600 nm.                                             plan states the pitch and the pad height.   (run 8).
+=====  ====================================================  ========  ==========================================  ==========================================
+
+The review also worked, and found to hold with margin or as risks that the timing checks cover: the inside port budgets with 5% OCV on a 550 ps tree (south keeps about 367 ps at signoff's limits), a register-to-register path across the full 100 ps of skew (the read address issue path would miss by about 11 ps if its launch were the earliest register and its capture the latest, while in the tree it is the other way round), hold across 100 ps on shift hops and flop-to-flop paths, which the flow repairs and signoff checks at SS and FF, the entries' clock gates about 115 ps ahead of their flops (about 290 ps of margin at the enable), and the drop through six-row arrays at a bank's 2.4 mA (under 1 mV). It noted that the trial's tails left about 30 ps under the insertion cap and 10 ps under the skew cap before routing.
