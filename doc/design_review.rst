@@ -170,8 +170,8 @@ RC-12  Port budgets count from the mean arrival at all       high      Every por
        cluster on the early bank leaves could sit 55 ps                                                            at FF.
        off it and still meet the plan.
 RC-13  A parent that balances to the 550 ps cap while the    high      The plan and the integration notes say      Insertion table in the integration notes,
-       mean is 485 ps loses 65 ps on every input, and no               that the parent balances against the        from run 8's models (XXINS).
-       figure is given at FF.                                          models' insertion at each corner.
+       mean is 485 ps loses 65 ps on every input, and no               that the parent balances against the        from the release models: 409.7 to 497.0 ps
+       figure is given at FF.                                          models' insertion at each corner.           at SS, 262.3 to 326.8 ps at FF.
 RC-14  "The nearest leaf of the same tree" could belong to   medium    The plan states it: a register moves only   The clock stage names a tree by the net
        another clock gate, whose enable the register would             to a leaf under the same gate (or clone)    above the builder's buffers, a gate's or
        then take.                                                      or the same ungated root.                   clone's output or the ungated root.

@@ -3,7 +3,7 @@ Jambolan-MCC integration notes
 
 Jambolan-MCC is an ASAP7 hard macro of 460.782 x 65.340 um that checks the memory consistency of one page stream. The accelerator places 32 of them, one per stream, each in a strip between its trace generator (north) and its page-staging buffer (south). One clock, ``clk``, runs the block at 938 ps. This note is for the engineer who places and connects the slices. What the ports do is specified in the interface note, and the block's own floorplan and clocking in the plan.
 
-The block is not signed off. Figures below are from run 7, the latest routed and signed-off database, where they say so. The pin positions and the tables of model timing are still run 6's and are marked so; they were not read again from run 7's views.
+Figures below are from release 1.0, built and checked by the release run (run 9). signoff passes on it, and two of the project's own checks miss their plan figures by small amounts (see Open items).
 
 Views
 -----
@@ -35,8 +35,7 @@ Outline and pins
 
 The die is 460.782 x 65.340 um, and the core inside it runs from (1.080, 2.160) to (459.702, 63.180) um. The long edges face north and south. The eight banks stand flush with the south core edge between x = 1.08 and 191.00 um, 42 um tall.
 
-Every signal pin is a minimum pin at the die edge, 0.024 um wide and 0.084 um deep, on M5 on the north and south edges and on M4 on the west edge. Pins of a group are packed at 0.096 um, in index order, with the valid and ready pins at the low end. The east edge has no pins. The positions below are pin centres read from the run 6 database. The north and south groups are placed inside the floorplan's unit regions, so a floorplan change can move them; run 7's positions were not read again.
-
+Every signal pin is a minimum pin at the die edge, 0.024 um wide and 0.084 um deep, on M5 on the north and south edges and on M4 on the west edge. Pins of a group are packed at 0.096 um, in index order, with the valid and ready pins at the low end. The east edge has no pins. The positions below are pin centres read from the release database's abstract by ``tools/view_tables.py``, which also gives the timing tables below from its models. The north and south groups are placed inside the floorplan's unit regions, so a floorplan change can move them.
 ==========  =====  =====  ======================  ===============================
 pins        edge   layer  first pin (um)          last pin (um)
 ==========  =====  =====  ======================  ===============================
@@ -49,9 +48,9 @@ pld_data    south  M5     [0] at x = 174.108      [63] at x = 180.156
 swp_valid   south  M5     x = 180.252
 swp_ready   south  M5     x = 180.348
 swp_data    south  M5     [0] at x = 180.444      [63] at x = 186.492
-prd_valid   south  M5     x = 227.388
-prd_ready   south  M5     x = 227.484
-prd_data    south  M5     [0] at x = 227.580      [63] at x = 233.628
+prd_valid   south  M5     x = 228.828
+prd_ready   south  M5     x = 228.924
+prd_data    south  M5     [0] at x = 229.020      [63] at x = 235.068
 clk         west   M4     y = 45.948
 rst_n       west   M4     y = 46.044
 scan_en     west   M4     y = 46.140
@@ -72,23 +71,22 @@ Clock
 -----
 
 ``clk`` enters on M4 at the west edge. Inside, one tree runs east along the strip on M5 to M7. The models carry the insertion from the clock pin to the register and bank clock pins as min and max clock tree path arcs, which the parent's tree must balance against. OpenROAD's ``clock_tree_synthesis`` reads them as the macro's insertion delay, so it must not be run with ``-no_insertion_delay``.
-
 ===========================  ====================  ====================
 insertion, rising edge       SS                    FF
 ===========================  ====================  ====================
-earliest register            414.9 ps              264.8 ps
-latest register              612.1 ps              409.4 ps
-clk pin capacitance          13.7 fF               14.2 fF
+earliest register            409.7 ps              262.3 ps
+latest register              497.0 ps              326.8 ps
+clk pin capacitance          17.4 fF               17.9 fF
 ===========================  ====================  ====================
 
-These are run 6 figures without derates. In run 7, with the sign-off derates of 5%, the own clock check read 445 to 524 ps at SS (484.5 ps on average, 78.6 ps of skew) and 282 to 338 ps at FF (303.5 ps on average), and signoff gave a mean latency of 455 ps at SS and a port register skew of 32.8 ps. The planned 300 ps of insertion and 30 ps of skew are missed, and the block carries that skew inside its own port timing.
+These figures are without derates. With the sign-off derates of 5% the own clock check read 472.8 to 549.1 ps at SS (500.9 ps on average, 76.3 ps of skew) and 294.4 to 353.6 ps at FF (314.3 ps on average). The port registers lie within 30.7 ps of that mean at SS and 25.2 ps at FF. The block carries that spread inside its own port timing, so the parent balances against the mean insertion and not against the earliest or latest register.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The parent's tree must therefore deliver the block's clock pin earlier than the registers of the trace generator and the staging buffer by the block's mean insertion, so that the block's registers and its partners' registers see the same edge. The input hold requirements in the models (255 to 443 ps after the pin's edge at SS) show why: a partner register clocked together with the block's pin launches its data well inside that window, and the input fails hold.
 
 Reset
 -----
 
-``rst_n`` is active low and asynchronous at the pin. It passes a two-stage synchronizer inside the block, so the parent can drive it from any source without a timing relation to ``clk``. The models carry a setup arc on ``rst_n`` (287 ps at SS, 162 ps at FF) only because the flow bounds the pin to the synchronizer at one period, and the parent can declare the pin asynchronous instead. In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge, so the tester drives it in step with ``clk``.
+``rst_n`` is active low and asynchronous at the pin. It passes a two-stage synchronizer inside the block, so the parent can drive it from any source without a timing relation to ``clk``. The models carry a setup arc on ``rst_n`` (210 ps at SS, 136 ps at FF) only because the flow bounds the pin to the synchronizer at one period, and the parent can declare the pin asynchronous instead. In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge, so the tester drives it in step with ``clk``.
 
 The minimum reset is 8 cycles of a running ``clk``: ``rst_n`` must be sampled low on 8 consecutive rising edges. With e1 the first edge at which ``rst_n`` is sampled low and r1 the first at which it is sampled high again:
 
@@ -112,26 +110,32 @@ scan_*, test_mode      scan controller     188             722            functi
 (shift mode)           tester              2,000           7,972          10 ns period
 =====================  ==================  ==============  =============  =============================
 
-The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.4 ns at SS (setup arcs of 3,420 ps at SS and 2,657 ps at FF), which the shift period allows.
+The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.3 ns at SS (setup arcs of 3,256 ps at SS and 2,538 ps at FF), which the shift period allows.
 
-The models give the block's side relative to the edge at its clock pin. In run 6:
-
+The models give the block's side relative to the edge at its clock pin. In the release:
 ======================  =============================  =============================
 pins                    SS: setup, hold, clk to out    FF: setup, hold, clk to out
 ======================  =============================  =============================
-rec_valid, rec_data     -213, 396                      -141, 254
-rec_ready               656 to 662                     394 to 395
-pld_valid, pld_data     -28, 398                       -49, 253
-pld_ready               679 to 689                     416 to 417
-swp_ready               -62, 347                       0, 235
-swp_valid, swp_data     629 to 884                     383 to 545
-prd_ready               -236, 344                      -172, 232
-prd_valid, prd_data     656 to 701                     402 to 418
-scan_in                 -355, 443                      -240, 291
-scan_out                560 to 628                     347 to 390
+rec_valid               -149, 333                      -130, 230
+rec_ready               637 to 637                     390 to 390
+rec_data                -162, 359                      -140, 241
+pld_valid               -126, 353                      -73, 223
+pld_ready               734 to 734                     466 to 466
+pld_data                -110, 359                      -98, 242
+swp_valid               683 to 683                     416 to 416
+swp_ready               -140, 339                      -94, 232
+swp_data                664 to 791                     404 to 465
+prd_valid               736 to 736                     428 to 428
+prd_ready               -184, 335                      -140, 232
+prd_data                638 to 746                     383 to 440
+rst_n                   setup 210                      setup 136
+scan_en                 setup 3256                     setup 2538
+test_mode               setup 227                      setup 145
+scan_in                 -279, 364                      -201, 239
+scan_out                566 to 691                     351 to 423
 ======================  =============================  =============================
 
-Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge), and clock-to-output is the range over the group at 10 fF (north, scan) or 15 fF (south). Note that the models are written without derates, so the parent's own derates act on them, and that the models have a single clock-to-output taken from the block's late paths. The block's early clock-to-output is shorter by up to 20.2 ps at SS and 10.8 ps at FF (run 6, from the read-back check), so the parent keeps that much hold margin on paths from the block's outputs, or times those paths flat with the netlist and SPEF.
+Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge), and clock-to-output is the range over the group at 10 fF (north, scan) or 15 fF (south). Note that the models are written without derates, so the parent's own derates act on them, and that the models have a single clock-to-output taken from the block's late paths. The block's early clock-to-output is shorter by up to 20.7 ps at SS and 11.0 ps at FF (from the read-back check), so the parent keeps that much hold margin on paths from the block's outputs, or times those paths flat with the netlist and SPEF.
 
 Power
 -----
@@ -142,12 +146,12 @@ The supply pins are VDD and VSS, each 46 straps of 1.6 um on M9, 10 um apart acr
 figure                               value
 ===================================  =========================================
 supply                               0.63 V at SS, 0.77 V at FF
-power at the sustained workload      55.4 mW at TT (run 7)
+power at the sustained workload      55.8 mW at TT
 SRAM share in that figure            1.5 mW for each bank, 12 mW in all
-static IR drop inside the block      1.13% on VDD, 1.03% on VSS (run 7)
+static IR drop inside the block      1.08% on VDD, 0.85% on VSS
 ===================================  =========================================
 
-Power comes from the workload's activity on the final netlist, with the SRAMs at 1.5 mW each, so the SRAM share and the drop that rests on it are estimates. The drop is static, with every M9 pin shape of a rail taken as an ideal supply. The static drop limit is 3% per rail for the block and the parent together, since their drops add, so the parent's share is 1.87% on VDD and 1.97% on VSS.
+Power comes from the workload's activity on the final netlist, with the SRAMs at 1.5 mW each, so the SRAM share and the drop that rests on it are estimates. The drop is static, with every M9 pin shape of a rail taken as an ideal supply. The static drop limit is 3% per rail for the block and the parent together, since their drops add, so the parent's share is 1.92% on VDD and 2.15% on VSS.
 
 Scan
 ----
@@ -160,7 +164,7 @@ chain  0      1      2      3      4      5      6      7      all
 flops  1,195  1,196  1,196  1,196  1,197  1,196  1,196  1,196  9,568
 =====  =====  =====  =====  =====  =====  =====  =====  =======
 
-The lengths are those of run 7's final netlist. ``SDFH`` has only an inverted output, so each chain's polarity depends on its flops and buffers. In run 7 chains 0 and 4 invert and the other six do not, and the scan shift simulation passed every chain on the final netlist.
+The lengths are those of the final netlist. ``SDFH`` has only an inverted output, so each chain's polarity depends on its flops and buffers. Chains 0 and 4 invert and the other six do not, and the scan shift simulation passed every chain on the final netlist.
 
 The shift protocol at 100 MHz:
 
@@ -182,17 +186,14 @@ Read-back check
 
 ``make check-views`` reads the abstract into a fresh database with the kit's technology LEF and compares its outline, pin count, every pin's layer and position, and the supply pins with the block's. It holds both netlists to the database's instance count. It then times each model around one instance in a small wrapper netlist in OpenSTA, with the clock, uncertainty, port delays and loads of the functional SDC, and compares input setup and hold slack, late clock-to-output slack and the clock insertion with the block's own timing at the same corner, from the final database with its SPEF. Drivers and derates stay out on both sides. The tolerance is 10 ps. The ports compared are ``rec_valid``, ``rec_data[0]``, ``rec_data[127]``, ``pld_valid``, ``pld_data[0]``, ``pld_data[63]``, ``swp_ready``, ``prd_ready`` and ``scan_in[0]`` as inputs, and ``rec_ready``, ``pld_ready``, ``swp_valid``, ``swp_data[63]``, ``prd_valid``, ``prd_data[0]`` and ``scan_out[0]`` as outputs. The early clock-to-output is printed and not judged.
 
-On run 6 the inputs and the insertion agreed to 0.1 ps at both corners, and the late clock-to-output to 6.5 ps at SS and 5.5 ps at FF. The check rejects an abstract without ``pld_data[17]`` and a slow model whose setup at ``rec_data[0]`` is 1.5 times too large.
+On the release views the inputs and the insertion agreed to 0.1 ps at both corners, and the late clock-to-output to 4.9 ps at SS and 3.9 ps at FF. The check rejects an abstract without ``pld_data[17]`` and a slow model whose setup at ``rec_data[0]`` is 1.5 times too large.
 
-Not signed off
---------------
+Open items
+----------
 
-The views of run 7 serve for floorplanning, pin planning and a first timing of the parent, not for sign-off. Run 7 left these open:
+``signoff run`` gives SIGNOFF PASS on the release database, with setup and hold met in both modes at SS, TT and FF, the deck and LVS clean within the kit's limits, and the drop within 3%. The project's sign-off also asks its own checks to pass, and two miss:
 
-- Setup at SS misses by 3.7 ps on one south port path (``pld_data[63]``), and hold by up to 7.4 ps at FF on seven paths inside the decoder's output buffer.
-- 20 nets over the banks are over the slew limit at SS, and 10 clock pins over the 60 ps clock slew limit at TT.
-- The deck found 2,079 markers in two rules that stock blocks do not break, 2,077 of them in the grid's M8 to M9 via arrays. The abstract's M8 and M9 are unaffected, but the grid will change.
-- The clock tree misses its skew and insertion targets (see Clock).
-- The SRAM paths, power and IR drop rest on a typical-only view.
+- The port register ``u_stream/pin_count[3]`` is clocked 30.7 ps after the mean of the block's registers at SS, against the plan's 30 ps (signoff allows 46.9 ps). The port budgets above already include it.
+- Register file copy 1's slice is filled just past the floorplan check's 0.55 after the ECO. This has no effect at the pins.
 
-The block is signed off only when one ``make signoff`` gives SIGNOFF PASS and the project's own checks pass.
+Hold at FF passes by 0.6 ps at ``rec_data[52]``, so a parent that times the block flat should keep the margin given under Port budgets. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.
