@@ -50,4 +50,8 @@ Own checks
 
 The block is therefore not signed off by the project's rule, which asks for SIGNOFF PASS and every own check. Each of the two misses has one attempt behind it (run 8's clock steps, and the register file fill of run 7), and neither was read further in this session.
 
-``signoff run --release`` on the same database and commit: «RELEASE_RESULT»
+``signoff run --release`` on the same database and commit, with its release bars, gave::
+
+    SIGNOFF PASS jambolan_mcc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing this time (the run's figures within 2% of ``runs/signoff.csv``, which the first run had written). signoff does not run the project's own checks, so the two misses above stand.

@@ -34,7 +34,7 @@ What is open, with its cause:
 - Clock tree check. At SS the port register `u_stream/pin_count[3]` arrives 30.7 ps after the mean arrival of all registers, against the plan's 30 ps. Mean insertion (500.9 ps) and skew (76.3 ps) are within the plan's 550 ps and 100 ps, FF is within the plan, and signoff's own port skew check passes. The register's clock path has not been read yet.
 - Floorplan check. Register file copy 1's slice is just past the check's 0.55 for a copy after the tree and the ECO, from the ECO's hold buffers. Every unit lies in its slice.
 - Margins. Hold at FF passes by 0.6 ps at `rec_data[52]`, and the views' models are optimistic for hold at the outputs by up to 20.7 ps at SS (stated in the integration notes). The deck judged 66 of the die's 329 windows. The SRAMs have a typical-only view, so their paths, the power and the drop are estimates.
-- `signoff run --release`: see `runs/release.rst` for what it said.
+- `signoff run --release` on the release database gave SIGNOFF PASS (28 checks passed, `record` included). It does not run the project's own checks, so the two misses above keep the block from being signed off.
 
 ## Build and test
 
