@@ -243,7 +243,7 @@ east part     the sequencer and pair queue at the west end, then for each lane i
               register file copy and the lane itself, lane 0 first
 ============  ==================================================================================
 
-Each macro pair takes 2 x 16.72 + 14 = 47.4 um, so the bank row is about 190 um long and leaves about 19 um of rows above the macros at a 61 um core height. Standard cells in that band and in the channels carry the control side, which is small (about 9,300 cells), so most of the band is left to the bank bus wiring, and the east part holds the compute core at about 51%. Each unit of the east part is fenced into its own slice (an exclusive region with the unit's cells as its group), west to east in the order above. Each register file copy's slice is sized so that the copy fills 48% of it, under the 50% cap, and the sequencer and lanes share the rest by area (about 56% each). The placer spreads every region at its own utilization, so the control side spreads over the band and the channels at about 21%, and the bank bus and read multiplexer stay next to the macro pins without crowding them. In run 6 the units were only seeded in their slices: lane 1 split in two, copy 2 slid under copy 1, and the overlap at about 67% held all of the global-route overflow and 95% of the router's markers. The fences hold during global placement only and are removed before legalization, because the detailed placer packs a fence's cells anew (in run 7 that moved cells 5.9 um on average and doubled the wire length). Legalization then moves each cell to a nearby site, and repair places its repeaters along the buses between slices. The placer counts every partial blockage of the core against every fence, so the core has no partial blockages.
+Each macro pair takes 2 x 16.72 + 14 = 47.4 um, so the bank row is about 190 um long and leaves about 19 um of rows above the macros at a 61 um core height. Standard cells in that band and in the channels carry the control side, which is small (about 9,300 cells), so most of the band is left to the bank bus wiring, and the east part holds the compute core at about 51%. Each unit of the east part is fenced into its own slice (an exclusive region with the unit's cells as its group), west to east in the order above. Each register file copy's slice is sized so that the copy's synthesized cells fill 47% of it, under the 50% cap, and the sequencer and lanes share the rest by area (about 56% each). The clock tree, timing repair and the ECO's hold buffers add about 7 points: at 48% (run 9) copy 1 ended at 0.5504 against the floorplan check's 0.55. The placer spreads every region at its own utilization, so the control side spreads over the band and the channels at about 21%, and the bank bus and read multiplexer stay next to the macro pins without crowding them. In run 6 the units were only seeded in their slices: lane 1 split in two, copy 2 slid under copy 1, and the overlap at about 67% held all of the global-route overflow and 95% of the router's markers. The fences hold during global placement only and are removed before legalization, because the detailed placer packs a fence's cells anew (in run 7 that moved cells 5.9 um on average and doubled the wire length). Legalization then moves each cell to a nearby site, and repair places its repeaters along the buses between slices. The placer counts every partial blockage of the core against every fence, so the core has no partial blockages.
 
 ==========  ======  =============================================================
 pins        edge    placement
@@ -271,7 +271,7 @@ One clock, ``clk``, enters on the west edge. The tree runs east along the strip 
 - a leaf buffer more than 5 um from the centre of its registers moves there (232 leaves; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
 - each branch (one gate's registers, or the ungated registers) is padded with buffers ahead of its gate or root, by measured timing, up to the latest branch's mean arrival
 
-A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
+A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. The tree stage balances on placement parasitics, which read long tree nets short: in run 9 it estimated the latest port register 17.3 ps after the mean, and extraction found 30.7 ps. The ECO stage therefore reads each leaf's arrival on the extracted parasitics and sizes up the buffer that drives any leaf more than 25 ps after the mean, from BUFx12 to BUFx16f (7 ps earlier on run 9's database for the stream unit's leaves). Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
 
 ============  ========  ==========================================================
 mode          period    settings

@@ -72,6 +72,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+source flow/eco_clock.tcl
+late_leaves
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -40,7 +40,9 @@ set sram_strap_pitch 5.4
 
 # PLACEMENT
 set regfile_density 50                 ;# percent, cap over the file's slice
-set regfile_fill 0.48                  ;# cell area over the slice, below the cap
+# Each copy's slice is sized from its synthesized area. The tree, repair and the ECO's hold buffers
+# add about 7 points: run 9 ended with copy 1 at 0.5504 against the floorplan check's 0.55 (cap + 5).
+set regfile_fill 0.47                  ;# cell area over the slice, below the cap
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -59,6 +61,7 @@ set routing_adjustment 0.25
 set final_stage 7_eco                  ;# the ECO stage's database is the one handed off
 set eco_rounds 2                       ;# repair rounds on the routed database
 set eco_setup_margin 10                ;# ps, for what rerouting the changed nets costs
+set eco_clock_late 25.0               ;# ps, a leaf this late after the mean has its driver sized up
 set eco_route_retries 5                ;# reroutes that may each add a pin's nets after DRT-1231
 # Each flavour fills its own gaps (DPL-0050 with LVT fill alone).
 set fill_cells {}

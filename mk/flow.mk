@@ -47,11 +47,11 @@ $(eval $(call stage,6_final,$(FLOW)/5_2_route.odb,finish))
 # ECO ROUNDS
 # Each round is a session of its own, since extraction drops the router's patches from the database.
 # There are two rounds, as eco_rounds in flow/settings.tcl says.
-$(FLOW)/7_eco_1.odb: $(FLOW)/6_final.odb flow/eco.tcl $(STAGE_INPUTS)
+$(FLOW)/7_eco_1.odb: $(FLOW)/6_final.odb flow/eco.tcl flow/eco_clock.tcl $(STAGE_INPUTS)
 	mkdir -p $(FLOW)/logs
 	set -o pipefail; ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco_1.log
 
-$(FLOW)/7_eco.odb: $(FLOW)/7_eco_1.odb flow/eco.tcl $(STAGE_INPUTS)
+$(FLOW)/7_eco.odb: $(FLOW)/7_eco_1.odb flow/eco.tcl flow/eco_clock.tcl $(STAGE_INPUTS)
 	mkdir -p $(FLOW)/logs
 	set -o pipefail; ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco.log
 
