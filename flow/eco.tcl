@@ -8,14 +8,23 @@ set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
 set start [expr {$round == 1 ? "6_final" : "7_eco_[expr {$round - 1}]"}]
 set target [expr {$round == $eco_rounds ? "7_eco" : "7_eco_$round"}]
-open_stage $start
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The port budgets count from the register nearest the mean clock arrival at both corners, which the
+# SDC finds from the timing it reads in. Read before the parasitics, as in the other stages, it saw the
+# tree without its wires: run 9's ECO took a register 290.5 ps late at FF where sign-off, one corner a
+# session, took one at 276.7 ps, so the ECO read 14.4 ps of hold at rec_data[52] and sign-off 0.6 ps.
+# The extracted parasitics are therefore read first (the kit has one set of extraction rules, so one
+# SPEF serves both corners); with them the ECO takes a register at 276.5 ps and reads 0.4 ps there.
+read_liberties
+read_db $build/$start.odb
+set_parasitics
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$start.spef
 }
+read_constraints
+set_cell_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+puts "eco round $round: port budgets count from [array names ::clock_arrival::chosen]"
 report_stage 7_${round}_before
 
 # DETAILED ROUTE WITH RETRIES
