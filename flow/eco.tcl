@@ -83,7 +83,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 source flow/eco_clock.tcl
 late_leaves
-repair_design
+# Slew and load are repaired 5% under their limits, for the same reason as setup: the reroute after
+# repair moves neighbours' coupling, and run 10 ended with one net, 105 um from an AO21x1 to
+# pair_held[19], at 320.1 ps against 320 ps at SS.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
