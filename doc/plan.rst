@@ -271,7 +271,7 @@ One clock, ``clk``, enters on the west edge. The tree runs east along the strip 
 - a leaf buffer more than 5 um from the centre of its registers moves there (232 leaves; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
 - each branch (one gate's registers, or the ungated registers) is padded with buffers ahead of its gate or root, by measured timing, up to the latest branch's mean arrival
 
-A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. The tree stage balances on placement parasitics, which read long tree nets short: in run 9 it estimated the latest port register 17.3 ps after the mean, and extraction found 30.7 ps. The ECO stage therefore reads each leaf's arrival on the extracted parasitics and sizes up the buffer that drives any leaf more than 25 ps after the mean, from BUFx12 to BUFx16f (7 ps earlier on run 9's database for the stream unit's leaves). The port budgets' reference is the register nearest that mean at every corner loaded, found from the timing that the session holds when it reads the SDC; the ECO stage reads the extracted parasitics first, so that it takes the register that sign-off takes (run 9's ECO read the SDC without them, took a register 14 ps late at FF, and left 0.6 ps of hold at ``rec_data[52]`` that it saw as 14.4 ps). Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
+A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. The tree stage balances on placement parasitics, which read long tree nets short: in run 9 it estimated the latest port register 17.3 ps after the mean, and extraction found 30.7 ps. The ECO stage therefore reads each leaf's arrival on the extracted parasitics and sizes up the buffer that drives any leaf more than 25 ps after the mean, from BUFx12 to BUFx16f (7 ps earlier on run 9's database for the stream unit's leaves), and puts one delay buffer ahead of any leaf more than 25 ps before it (about 22 ps later: run 10's leaves nearest the ungated root, at x = 200 to 220 um, came 41.4 ps early). The port budgets' reference is the register nearest that mean at every corner loaded, found from the timing that the session holds when it reads the SDC; the ECO stage reads the extracted parasitics first, so that it takes the register that sign-off takes (run 9's ECO read the SDC without them, took a register 14 ps late at FF, and left 0.6 ps of hold at ``rec_data[52]`` that it saw as 14.4 ps). Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
 
 ============  ========  ==========================================================
 mode          period    settings

@@ -1,4 +1,4 @@
-# LATE LEAVES
+# LATE AND EARLY LEAVES
 # Sourced by the ECO stage on a routed database with extracted parasitics loaded at both corners.
 #
 # The clock tree stage balances its branches on placement parasitics, which read the long tree nets
@@ -9,11 +9,18 @@
 # leaves 7 ps earlier on the extracted parasitics; BUFx24 gained only 4 ps, since its own input load
 # slows the buffer ahead of it, and a larger leaf buffer gained nothing.
 #
+# The ungated registers' tree spans the strip from a root near its centre, and the stage takes the
+# builder's delay buffers out, so its leaves nearest the root come early. In run 10 the leaves of the
+# sequencer, copy 0's read address and the product buffer at x = 200 to 220 um arrived at 441 ps,
+# 41.4 ps before the mean of 482.4 ps (the product buffer's out_data[25] is a port register).
+#
 # So each leaf buffer whose registers arrive, on average at the slow corner, more than
 # $eco_clock_late ps after the mean of all register and bank clock pins has the tree buffer that drives
-# it sized up one step, at most once a round. The ECO's legalization and rerouting then treat it as any
-# resized cell.
+# it sized up one step, and each leaf more than as much before it gets one delay buffer ahead of it
+# (the clock tree stage's branch padding cell, about 24 ps at SS), at most once a round each. The
+# ECO's legalization and rerouting then treat them as any resized or new cell.
 set clock_steps [dict create BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set clock_pad_master [[ord::get_db] findMaster $clock_root_buffer]
 
 proc clock_sinks {} {
   global sram
@@ -35,7 +42,7 @@ proc mean_arrival {pins} {
 }
 
 proc late_leaves {} {
-  global block clock_steps eco_clock_late round
+  global block clock_steps clock_pad_master eco_clock_late round
 
   set sinks [clock_sinks]
   if {![llength $sinks]} {
@@ -56,8 +63,14 @@ proc late_leaves {} {
   }
 
   set parents [dict create]
+  set early_leaves {}
   dict for {leaf pins} $leaves {
     set late [expr {[mean_arrival $pins] - $mean}]
+    if {$late < -$eco_clock_late} {
+      puts [format "early leaves round %d: %s %+.1f ps from the mean (%d pins)" $round $leaf $late [llength $pins]]
+      lappend early_leaves [$block findInst $leaf]
+      continue
+    }
     if {$late <= $eco_clock_late} continue
     set input [[[$block findInst $leaf] findITerm A] getNet]
     foreach other [$input getITerms] {
@@ -80,8 +93,26 @@ proc late_leaves {} {
     replace_cell [$parent getName] [dict get $clock_steps $master]
     incr sized
   }
+  set padded 0
+  foreach leaf $early_leaves {
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $clock_pad_master clock_eco_pad_${round}_$padded]
+    $buffer setSourceType TIMING
+    set pad_net [odb::dbNet_create $block clock_eco_pad_net_${round}_$padded]
+    $pad_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    $input disconnect
+    $input connect $pad_net
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr padded
+  }
+  # The new nets have no extracted parasitics until the reroute, as for any buffer that repair adds.
   set after [mean_arrival $sinks]
-  puts [format "late leaves round %d: mean arrival %.1f ps, %d tree buffers sized up, mean then %.1f ps" $round \
-    $mean $sized $after]
-  return $sized
+  puts [format "late leaves round %d: mean arrival %.1f ps, %d tree buffers sized up, %d early leaves padded, mean then %.1f ps" \
+    $round $mean $sized $padded $after]
+  return [expr {$sized + $padded}]
 }
