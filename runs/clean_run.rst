@@ -1,0 +1,74 @@
+Clean-checkout runs (runs 10 and 11)
+====================================
+
+Both runs are ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the repository beside the project's folder (so that ``lock`` applies), with an empty build folder, 8 threads for every stage.
+
+Run 10
+------
+
+Run 10 started at commit 6e9f464 (18:52), which changed two things after run 9's two own-check misses:
+
+- ``regfile_fill`` from 0.48 to 0.47, so that each register file copy's slice is 2% wider (run 9 ended with copy 1 at 0.5504 against the floorplan check's 0.55);
+- the ECO's LATE LEAVES step (``flow/eco_clock.tcl``): a leaf more than 25 ps after the mean clock arrival at SS, on the extracted parasitics, has its driver sized from BUFx12 to BUFx16f.
+
+During detailed placement (19:00) the clone moved to commit 2dc178a, which changes only the ECO stage: it reads the extracted parasitics before the constraints. The SDC takes the register nearest the mean clock arrival as the port budgets' reference, from whatever timing the session holds; run 9's ECO read the SDC on a tree without wires, took a register 290.5 ps late at FF where sign-off (one corner a session) took one at 276.7 ps, and so saw 14.4 ps of hold at ``rec_data[52]`` where sign-off found 0.6 ps. No stage before the ECO reads that file, so run 10 is what 2dc178a builds.
+
+Stages: synthesis to detailed placement 8 minutes, tree 5, global route 5 (no overflow), detailed route 59 minutes to 0 violations (27.7 GB peak), finish 2, ECO rounds 33 and 33 minutes (30.1 GB peak), GDS and the checks 31 minutes; 3 hours 2 minutes in all.
+
+=================================  ==================  ==================
+figure (own stage reports, SS)     run 9 (release)     run 10
+=================================  ==================  ==================
+placement setup WNS                +15.7 ps            +10.6 ps
+tree setup WNS, hold WNS           +8.5, -2.5 ps       -3.3, -1.6 ps
+global route setup WNS, TNS        -65.3, -1,437 ps    -45.4, -485 ps
+ECO round 1 before: setup, hold    (not comparable:    -9.7, -13.9 ps
+                                   other reference)
+ECO round 1 after                  --                  -9.9, -9.6 ps
+ECO round 2 after                  --                  +11.9, +8.9 ps
+=================================  ==================  ==================
+
+Round 1 sized 3 tree buffers (stream capture and sequencer staging leaves up to +27.3 ps), repaired 34 slew nets with 52 buffers, set up to +4.0 ps with 3 resizes and a clone, and added 328 hold buffers; its reroute of 2,687 nets (753 changed) took setup back to -9.9 ps at ``pld_valid``, through a hold buffer on that input's fanout. Round 2 sized nothing more, resized 3 cells for setup (+11.9 ps) and added 8 hold buffers, and rerouted 88 nets.
+
+``signoff run`` gave::
+
+    SIGNOFF FAIL jambolan_mcc (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- electrical: one pin over the slew limit at SS, ``u_sequencer/pair_held[19]/D`` at 320.1 ps against 320 ps (func and shift), at the end of a 105 um net from an AO21x1 in the access unit. The ECO repaired slew to the limit exactly on the parasitics it read, and the reroute after it moved the neighbours' coupling. Fix (commit ebb961a): ``repair_design -slew_margin 5 -cap_margin 5`` in the ECO.
+- everything else passed, ``lock`` included: setup +11.8, +108.1 and +159.5 ps at SS, TT and FF (all at ``pld_valid``), hold +22.4, +15.9 and +8.9 ps (FF at ``u_decoder/cfg_coef[7]``, against run 9's +0.6 ps), clock pin slew 25.3 ps at TT, port skew 37.3 ps at SS against 46.9 ps, static IR drop 0.96% on VDD and 1.14% on VSS, 55.81 mW at TT on the workload, 0 routing violations, no deck marker beyond a stock block's rules (66 of the die's 329 windows judged; 29,837 markers in 18 rules that stock blocks break too), LVS clean.
+
+Own checks: the reset check, the scan shift through all eight chains, the SLVT share (22.7%: 17,356 of 76,316 cells), the register file slack (setup +233.8 ps at SS, hold +25.5 ps at SS and +9.3 ps at FF) and the views' read-back passed, each after its bad input failed as it must. The floorplan check passed: copies 0, 1 and 2 at 0.54, 0.54 and 0.53 against 0.55, lanes at 0.60 to 0.61 against 0.70. The clock tree check failed at SS on the early side: ``u_stream/u_product_buffer/out_data[25]`` arrived 41.4 ps before the mean of 482.4 ps (all registers 440.8 to 514.5 ps, skew 73.8 ps), with the leaves nearest the ungated registers' root (sequencer, copy 0's read address, the product buffer, x = 200 to 220 um) all about 41 ps early. The late side held: the latest port register was 17.1 ps after the mean (run 9: 30.7 ps). FF was within the plan (offset -25.8 ps, skew 47.8 ps). Fix (commit a65de49): the ECO puts one branch padding buffer ahead of each leaf more than 25 ps before the mean, which on run 10's final database took 29 leaves and moved ``out_data[25]`` from 441.0 to 463.3 ps before rerouting.
+
+Run 11
+------
+
+Run 11 is ``make signoff SIGNOFF_ARGS=--record`` at commit a65de49 in a second fresh clone. Commits ebb961a and a65de49 change only the ECO stage (``flow/eco.tcl``, ``flow/eco_clock.tcl``) and documents, so every stage before it is what run 10 built: its stage outputs up to the finish stage were copied into the new build folder and touched in stage order, and ``make`` started at the first ECO round (21:45 with ebb961a alone; stopped at 21:58 once run 10's clock check had failed, and started again at 22:04 with a65de49). The two ECO rounds took 32 and 34 minutes (29.5 GB peak), and the GDS and checks followed.
+
+Round 1 sized 3 tree buffers and padded 29 early leaves, repaired 48 slew nets with 67 buffers (48, against run 10's 34, from the 5% margin), and added 297 hold buffers; its reroute of 3,034 nets (783 changed) left setup at -16.2 ps and hold at -10.9 ps. Round 2 found no leaf outside 25 ps, resized 3 cells for setup (+10.8 ps), repaired 6 slew nets with 10 buffers and added 20 hold buffers, and rerouted 272 nets (57 changed). Its own report after the reroute read setup +15.6 ps and hold -8.3 ps.
+
+The hold miss is the reroute's: ``u_decoder/u_buffer/out_data[8]`` to ``u_decoder/cfg_coef[8]`` through one inverter, launched from an ungated leaf at 264.8 ps and captured behind the decoder's configuration clock gate at 312.6 ps (FF). After round 1 the inverter took 35.6 ps, its wire to the pin 5.6 ps, and the path held by +26.8 ps. After round 2 they took 10.6 and 0.6 ps and the path missed by 8.3 ps, so round 2 changed that inverter's output net; which of its slew repair, hold buffers or reroute did so was not traced. Round 2's repairs all run before its reroute, with new nets on wire-load estimates (EST-0027), so none of them could see the result. Nothing in the ECO stage checks hold after the last reroute.
+
+``signoff run`` gave::
+
+    SIGNOFF FAIL jambolan_mcc (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- slack: hold at FF in both modes, the one endpoint above, -8.3 ps (1 of 19,712 endpoints). The same path is the worst at SS (+10.6 ps) and TT (+2.2 ps).
+- everything else passed, ``lock`` and ``electrical`` included (worst slew at SS now under the limit): setup +15.0, +110.3 and +163.1 ps at SS, TT and FF (``pld_valid``), clock pin slew 25.3 ps at TT, port skew 21.0 ps at SS against 46.9 ps (run 10: 37.3 ps), static IR drop 0.96% on VDD and 1.14% on VSS, 56.02 mW at TT on the workload, 0 routing violations, no deck marker beyond a stock block's rules (66 windows judged; 29,822 markers in 18 stock rules), LVS clean.
+
+Own checks, all passed, each after its bad input failed as it must: the reset check, the scan shift through all eight chains, the SLVT share (22.8%: 17,380 of 76,351 cells), the register file slack (setup +213.7 ps at SS, hold +25.4 ps at SS and +9.3 ps at FF), the views' read-back (within 10 ps at SS and FF), the floorplan check (copies at 0.54, 0.54 and 0.53 against 0.55, lanes at 0.60 to 0.61 and the sequencer at 0.63 against 0.70, every unit in its slice), and the clock tree check: at SS 460.1 to 511.9 ps (mean 482.3 ps, skew 51.9 ps against 100 ps) with the port registers within -20.7 ps of the mean against 30 ps, at FF 284.2 to 318.5 ps (skew 34.4 ps) with the port registers within +17.2 ps.
+
+=================================  ==================  ==================  ==================
+figure                             run 9 (release)     run 10              run 11
+=================================  ==================  ==================  ==================
+signoff verdict                    PASS                FAIL (slew 0.1 ps)  FAIL (hold 8.3 ps)
+setup WNS at SS                    +15.0 ps            +11.8 ps            +15.0 ps
+hold WNS at FF                     +0.6 ps             +8.9 ps             -8.3 ps
+register file group, SS setup      +167.5 ps           +233.8 ps           +213.7 ps
+clock skew, all registers, SS      76.3 ps             73.8 ps             51.9 ps
+port register offset, SS           +30.7 ps (miss)     -41.4 ps (miss)     -20.7 ps
+largest copy slice                 0.5504 (miss)       0.54                0.54
+=================================  ==================  ==================  ==================
+
+Next step
+---------
+
+The one miss left has one cause: the last ECO round changes nets after its hold repair and nothing repairs what the reroute does. The round's repairs read wire-load estimates for every net that they create, and its reroute also redoes clock nets of the cells it touches. The fix to try first is a last, hold-only pass after the final reroute and extraction (repair_timing -hold on the extracted parasitics, with setup held), whose own reroute is only the few nets of its buffers; a round's log would then show hold after its reroute, not before. Run 11's database is not kept as a release; release 1.0 stays the hand-off.
