@@ -72,3 +72,83 @@ Next step
 ---------
 
 The one miss left has one cause: the last ECO round changes nets after its hold repair and nothing repairs what the reroute does. The round's repairs read wire-load estimates for every net that they create, and its reroute also redoes clock nets of the cells it touches. The fix to try first is a last, hold-only pass after the final reroute and extraction (repair_timing -hold on the extracted parasitics, with setup held), whose own reroute is only the few nets of its buffers; a round's log would then show hold after its reroute, not before. Run 11's database is not kept as a release; release 1.0 stays the hand-off.
+
+Worst paths of run 11
+---------------------
+
+From signoff's reports (``timing/func/FF/hold.rpt`` and ``timing/func/SS/setup.rpt``), with the clock tree buffers' lines left out; times in ns. Shift mode's worst hold at FF is the same path. Hold at FF, the one miss::
+
+    Startpoint: u_decoder/u_buffer/out_data[8]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_decoder/cfg_coef[8]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   20.0150    0.0351    0.0232    0.0232 ^ clk (in)
+         2   17.6403    0.0105    0.0133    0.0365 ^ wire2415/Y (BUFx12f_ASAP7_75t_SL)
+                        0.0117    0.0004    0.2650 ^ u_decoder/u_buffer/out_data[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         3    3.3583    0.0257    0.0367    0.3017 ^ u_decoder/u_buffer/out_data[8]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         2    2.2987    0.0169    0.0106    0.3123 v u_decoder/u_buffer/_1149_/Y (INVx1_ASAP7_75t_L)
+                        0.0169    0.0006    0.3129 v u_decoder/cfg_coef[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            0.3129   data arrival time
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   20.4591    0.0357    0.0263    0.0263 ^ clk (in)
+         2   18.2106    0.0107    0.0148    0.0411 ^ wire2415/Y (BUFx12f_ASAP7_75t_SL)
+         1    3.1893    0.0196    0.0148    0.2676 ^ u_decoder/u_config_gate/u_icg_1/GCLK (ICGx1_ASAP7_75t_L)
+                        0.0110    0.0011    0.3138 ^ u_decoder/cfg_coef[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.3218   clock uncertainty
+                                 -0.0046    0.3172   clock reconvergence pessimism
+                                  0.0040    0.3211   library hold time
+                                            0.3211   data required time
+    -------------------------------------------------------------------------------------
+                                            0.3211   data required time
+                                           -0.3129   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0083   slack (VIOLATED)
+
+Setup at SS, the worst path. It passes a hold buffer (``hold4767``, 103 ps) that the ECO put on ``pld_valid`` for the input's hold, whose budget starts at 0 ps after the mean clock arrival::
+
+    Startpoint: pld_valid (input port clocked by clk)
+    Endpoint: u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   19.9628    0.0735    0.0407    0.0407 ^ clk (in)
+         2   17.7505    0.0249    0.0261    0.0669 ^ wire2415/Y (BUFx12f_ASAP7_75t_SL)
+         1    1.3429    0.0200    0.0204    0.4180 ^ lanes[0].u_lane/u_gate/u_icg_7/GCLK (ICGx1_ASAP7_75t_L)
+                        0.0152    0.0004    0.4827 ^ lanes[0].u_lane/a1_times_sum[28]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.4690    0.9517 v input external delay
+         1    1.9273    0.0151    0.0033    0.9550 v pld_valid (in)
+         6   28.8662    0.0305    0.0200    0.9751 v input765/Y (BUFx6f_ASAP7_75t_SL)
+         1   15.8090    0.0563    0.1033    1.0783 v u_stream/u_load_buffer/hold4767/Y (BUFx3_ASAP7_75t_SL)
+         3    3.7772    0.0420    0.0438    1.1221 ^ u_stream/u_load_buffer/_0648_/Y (NAND2x2_ASAP7_75t_SL)
+         6   22.8616    0.0551    0.0349    1.1570 ^ u_stream/u_load_buffer/rebuffer2428/Y (BUFx6f_ASAP7_75t_L)
+        10    7.7735    0.0475    0.0749    1.2318 ^ u_stream/u_load_buffer/_0748_/Y (BUFx2_ASAP7_75t_SL)
+         1    0.6285    0.0143    0.0276    1.2595 ^ u_stream/u_load_buffer/_0749_/Y (OR3x1_ASAP7_75t_L)
+         1    0.7280    0.0099    0.0207    1.2802 ^ u_stream/u_load_buffer/hold2843/Y (BUFx2_ASAP7_75t_L)
+         1    0.6330    0.0115    0.0191    1.2993 ^ u_stream/u_load_buffer/_0750_/Y (OA21x2_ASAP7_75t_SL)
+                        0.0115    0.0000    1.2993 ^ u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                            1.2993   data arrival time
+                                  0.9380    0.9380   clock clk (rise edge)
+                                  0.0000    0.9380   clock source latency
+         1   19.4660    0.0718    0.0359    0.9739 ^ clk (in)
+         2   17.1655    0.0243    0.0235    0.9974 ^ wire2415/Y (BUFx12f_ASAP7_75t_SL)
+                        0.0216    0.0005    1.3649 ^ u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0280    1.3369   clock uncertainty
+                                  0.0000    1.3369   clock reconvergence pessimism
+                                 -0.0226    1.3143   library setup time
+                                            1.3143   data required time
+    -------------------------------------------------------------------------------------
+                                            1.3143   data required time
+                                           -1.2993   data arrival time
+    -------------------------------------------------------------------------------------
+                                            0.0150   slack (MET)
