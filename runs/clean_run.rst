@@ -71,7 +71,7 @@ largest copy slice                 0.5504 (miss)       0.54                0.54
 Next step
 ---------
 
-The one miss left has one cause: the last ECO round changes nets after its hold repair and nothing repairs what the reroute does. The round's repairs read wire-load estimates for every net that they create, and its reroute also redoes clock nets of the cells it touches. The fix to try first is a last, hold-only pass after the final reroute and extraction (repair_timing -hold on the extracted parasitics, with setup held), whose own reroute is only the few nets of its buffers; a round's log would then show hold after its reroute, not before. Run 11's database is not kept as a release; release 1.0 stays the hand-off.
+The one miss left has one cause: the last ECO round changes nets after its hold repair and nothing repairs what the reroute does. The round's repairs read wire-load estimates for every net that they create, and its reroute also redoes clock nets of the cells it touches. The fix to try first is a last, hold-only pass after the final reroute and extraction (repair_timing -hold on the extracted parasitics, with setup held), whose own reroute is only the few nets of its buffers; a round's log would then show hold after its reroute, not before. A trial of that pass on run 11's final database, in a session of its own with the extracted parasitics read before the constraints (not part of the flow, and not routed), found 3 endpoints under the 10 ps margin, mended them with 4 hold buffers (hold +10.0 ps) and left setup at +15.5 ps, with the new nets on wire-load estimates; how much the reroute of those few nets then moves is not known until the pass runs in the flow. Run 11's database is not kept as a release; release 1.0 stays the hand-off.
 
 Worst paths of run 11
 ---------------------
