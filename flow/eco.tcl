@@ -5,9 +5,22 @@ set ::clock_tree_built 1
 # Each round runs in a session of its own, from the database of the one before, because extraction
 # drops the router's patches from the database it reads (run 8, whose rounds shared one session, lost
 # them all: 22,721 M2 min-area markers at sign-off).
+#
+# After the last round comes a hold pass (ECO_ROUND=hold), which repairs only hold, in each mode, on the
+# last round's extracted parasitics, and writes the database that is handed off. In run 11 the last
+# round rerouted the net of an inverter ahead of u_decoder/cfg_coef[8] after that round's hold repair
+# had run, and extraction then read -8.3 ps of hold at FF where the first round had left +26.8 ps.
+# The hold pass reroutes only the nets of the cells that it adds or moves, so that the last reroute
+# comes after the last hold repair.
 set round $::env(ECO_ROUND)
-set start [expr {$round == 1 ? "6_final" : "7_eco_[expr {$round - 1}]"}]
-set target [expr {$round == $eco_rounds ? "7_eco" : "7_eco_$round"}]
+set hold_pass [expr {$round eq "hold"}]
+if {$hold_pass} {
+  set start 7_eco_$eco_rounds
+  set target 7_eco
+} else {
+  set start [expr {$round == 1 ? "6_final" : "7_eco_[expr {$round - 1}]"}]
+  set target 7_eco_$round
+}
 # The port budgets count from the register nearest the mean clock arrival at both corners, which the
 # SDC finds from the timing it reads in. Read before the parasitics, as in the other stages, it saw the
 # tree without its wires: run 9's ECO took a register 290.5 ps late at FF where sign-off, one corner a
@@ -31,6 +44,30 @@ report_stage 7_${round}_before
 # On a routed database the router can stop on a pin that no change touched, with no access point
 # for it (DRT-1231; run 7, an SE pin in register file copy 1). That pin's nets are routed again too,
 # and the router runs once more, at most $eco_route_retries times.
+# HOLD ENDPOINTS
+# The endpoints under the hold margin at each corner, in each mode, as the log's record of what the
+# round found and left.
+proc report_hold_endpoints {when} {
+  global round hold_margin
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      read_sdc constraints/shift.sdc
+    }
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 20 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1.0}] -sort_by_slack]
+      set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      puts "eco round $round $when: $mode $corner hold endpoints under $hold_margin ps: [llength $paths], worst $worst ps"
+      foreach path $paths {
+        puts [format "  %+.1f ps  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    if {$mode eq "shift"} {
+      read_constraints
+    }
+  }
+}
+
 proc route_changed {round} {
   global block build eco_route_retries
   for {set attempt 0} {1} {incr attempt} {
@@ -81,13 +118,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-source flow/eco_clock.tcl
-late_leaves
-# Slew and load are repaired 5% under their limits, for the same reason as setup: the reroute after
-# repair moves neighbours' coupling, and run 10 ended with one net, 105 um from an AO21x1 to
-# pair_held[19], at 320.1 ps against 320 ps at SS.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+report_hold_endpoints before
+if {!$hold_pass} {
+  source flow/eco_clock.tcl
+  late_leaves
+  # Slew and load are repaired 5% under their limits, for the same reason as setup: the reroute after
+  # repair moves neighbours' coupling, and run 10 ended with one net, 105 um from an AO21x1 to
+  # pair_held[19], at 320.1 ps against 320 ps at SS.
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+}
+# Hold repair keeps setup slack (repair_timing does not trade it unless told to).
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT MODE
@@ -171,3 +212,4 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/$target.spef
 }
 report_stage 7_${round}_eco
+report_hold_endpoints after
