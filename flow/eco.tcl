@@ -46,7 +46,11 @@ report_stage 7_${round}_before
 # and the router runs once more, at most $eco_route_retries times.
 # HOLD ENDPOINTS
 # The endpoints under the hold margin at each corner, in each mode, as the log's record of what the
-# round found and left.
+# round found and left. The shift view here does not time the registers behind the clock gates: with
+# scan_en held at 1 on the gates' SE pins, OpenSTA passes no clock edge through them, while sign-off
+# times them. In run 11 this view read nothing under 10 ps at FF in shift mode, where sign-off read
+# -8.3 ps at u_decoder/cfg_coef[8]. The functional view, with scan_en free, times those registers'
+# data and scan inputs alike, and a hold check does not depend on the period, so its repair covers them.
 proc report_hold_endpoints {when} {
   global round hold_margin
   foreach mode {func shift} {
