@@ -3,7 +3,7 @@ Jambolan-MCC integration notes
 
 Jambolan-MCC is an ASAP7 hard macro of 460.782 x 65.340 um that checks the memory consistency of one page stream. The accelerator places 32 of them, one per stream, each in a strip between its trace generator (north) and its page-staging buffer (south). One clock, ``clk``, runs the block at 938 ps. This note is for the engineer who places and connects the slices. What the ports do is specified in the interface note, and the block's own floorplan and clocking in the plan.
 
-Figures below are from release 1.0, built and checked by the release run (run 9). signoff passes on it, and two of the project's own checks miss their plan figures by small amounts (see Open items).
+Figures below are from release 1.1, built from an empty build folder and checked by run 13. ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left).
 
 Views
 -----
@@ -36,6 +36,7 @@ Outline and pins
 The die is 460.782 x 65.340 um, and the core inside it runs from (1.080, 2.160) to (459.702, 63.180) um. The long edges face north and south. The eight banks stand flush with the south core edge between x = 1.08 and 191.00 um, 42 um tall.
 
 Every signal pin is a minimum pin at the die edge, 0.024 um wide and 0.084 um deep, on M5 on the north and south edges and on M4 on the west edge. Pins of a group are packed at 0.096 um, in index order, with the valid and ready pins at the low end. The east edge has no pins. The positions below are pin centres read from the release database's abstract by ``tools/view_tables.py``, which also gives the timing tables below from its models. The north and south groups are placed inside the floorplan's unit regions, so a floorplan change can move them.
+
 ==========  =====  =====  ======================  ===============================
 pins        edge   layer  first pin (um)          last pin (um)
 ==========  =====  =====  ======================  ===============================
@@ -48,9 +49,9 @@ pld_data    south  M5     [0] at x = 174.108      [63] at x = 180.156
 swp_valid   south  M5     x = 180.252
 swp_ready   south  M5     x = 180.348
 swp_data    south  M5     [0] at x = 180.444      [63] at x = 186.492
-prd_valid   south  M5     x = 228.828
-prd_ready   south  M5     x = 228.924
-prd_data    south  M5     [0] at x = 229.020      [63] at x = 235.068
+prd_valid   south  M5     x = 228.636
+prd_ready   south  M5     x = 228.732
+prd_data    south  M5     [0] at x = 228.828      [63] at x = 234.876
 clk         west   M4     y = 45.948
 rst_n       west   M4     y = 46.044
 scan_en     west   M4     y = 46.140
@@ -71,22 +72,23 @@ Clock
 -----
 
 ``clk`` enters on M4 at the west edge. Inside, one tree runs east along the strip on M5 to M7. The models carry the insertion from the clock pin to the register and bank clock pins as min and max clock tree path arcs, which the parent's tree must balance against. OpenROAD's ``clock_tree_synthesis`` reads them as the macro's insertion delay, so it must not be run with ``-no_insertion_delay``.
+
 ===========================  ====================  ====================
 insertion, rising edge       SS                    FF
 ===========================  ====================  ====================
-earliest register            409.7 ps              262.3 ps
-latest register              497.0 ps              326.8 ps
-clk pin capacitance          17.4 fF               17.9 fF
+earliest register            395.7 ps              252.2 ps
+latest register              459.2 ps              292.5 ps
+clk pin capacitance          20.0 fF               20.4 fF
 ===========================  ====================  ====================
 
-These figures are without derates. With the sign-off derates of 5% the own clock check read 472.8 to 549.1 ps at SS (500.9 ps on average, 76.3 ps of skew) and 294.4 to 353.6 ps at FF (314.3 ps on average). The port registers lie within 30.7 ps of that mean at SS and 25.2 ps at FF. The block carries that spread inside its own port timing, so the parent balances against the mean insertion and not against the earliest or latest register.
+These figures are without derates. With the sign-off derates of 5% the own clock check read 460.2 to 512.1 ps at SS (482.6 ps on average, 51.9 ps of skew) and 284.4 to 318.7 ps at FF (298.7 ps on average, 34.4 ps of skew). The port registers lie within 20.8 ps of that mean at SS and 17.2 ps at FF. The block carries that spread inside its own port timing, so the parent balances against the mean insertion and not against the earliest or latest register.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The parent's tree must therefore deliver the block's clock pin earlier than the registers of the trace generator and the staging buffer by the block's mean insertion, so that the block's registers and its partners' registers see the same edge. The input hold requirements in the models (255 to 443 ps after the pin's edge at SS) show why: a partner register clocked together with the block's pin launches its data well inside that window, and the input fails hold.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The parent's tree must therefore deliver the block's clock pin earlier than the registers of the trace generator and the staging buffer by the block's mean insertion, so that the block's registers and its partners' registers see the same edge. The input hold requirements in the models (270 to 331 ps after the pin's edge at SS, the worst of each group in the table under Port budgets) show why: a partner register clocked together with the block's pin launches its data well inside that window, and the input fails hold.
 
 Reset
 -----
 
-``rst_n`` is active low and asynchronous at the pin. It passes a two-stage synchronizer inside the block, so the parent can drive it from any source without a timing relation to ``clk``. The models carry a setup arc on ``rst_n`` (210 ps at SS, 136 ps at FF) only because the flow bounds the pin to the synchronizer at one period, and the parent can declare the pin asynchronous instead. In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge, so the tester drives it in step with ``clk``.
+``rst_n`` is active low and asynchronous at the pin. It passes a two-stage synchronizer inside the block, so the parent can drive it from any source without a timing relation to ``clk``. The models carry a setup arc on ``rst_n`` (254 ps at SS, 162 ps at FF) only because the flow bounds the pin to the synchronizer at one period, and the parent can declare the pin asynchronous instead. In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge, so the tester drives it in step with ``clk``.
 
 The minimum reset is 8 cycles of a running ``clk``: ``rst_n`` must be sampled low on 8 consecutive rising edges. With e1 the first edge at which ``rst_n`` is sampled low and r1 the first at which it is sampled high again:
 
@@ -110,32 +112,33 @@ scan_*, test_mode      scan controller     188             722            functi
 (shift mode)           tester              2,000           7,972          10 ns period
 =====================  ==================  ==============  =============  =============================
 
-The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.3 ns at SS (setup arcs of 3,256 ps at SS and 2,538 ps at FF), which the shift period allows.
+The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.3 ns at SS (setup arcs of 3,226 ps at SS and 2,492 ps at FF), which the shift period allows.
 
-The models give the block's side relative to the edge at its clock pin. In the release:
+The models give the block's side relative to the edge at its clock pin. In release 1.1:
+
 ======================  =============================  =============================
 pins                    SS: setup, hold, clk to out    FF: setup, hold, clk to out
 ======================  =============================  =============================
-rec_valid               -149, 333                      -130, 230
-rec_ready               637 to 637                     390 to 390
-rec_data                -162, 359                      -140, 241
-pld_valid               -126, 353                      -73, 223
-pld_ready               734 to 734                     466 to 466
-pld_data                -110, 359                      -98, 242
-swp_valid               683 to 683                     416 to 416
-swp_ready               -140, 339                      -94, 232
-swp_data                664 to 791                     404 to 465
-prd_valid               736 to 736                     428 to 428
-prd_ready               -184, 335                      -140, 232
-prd_data                638 to 746                     383 to 440
-rst_n                   setup 210                      setup 136
-scan_en                 setup 3256                     setup 2538
-test_mode               setup 227                      setup 145
-scan_in                 -279, 364                      -201, 239
-scan_out                566 to 691                     351 to 423
+rec_valid               -138, 316                      -117, 213
+rec_ready               607 to 607                     365 to 365
+rec_data                -135, 331                      -116, 217
+pld_valid               -74, 302                       -39, 184
+pld_ready               714 to 714                     452 to 452
+pld_data                -92, 324                       -80, 218
+swp_valid               647 to 647                     388 to 388
+swp_ready               -101, 314                      -65, 211
+swp_data                624 to 752                     375 to 435
+prd_valid               670 to 670                     393 to 393
+prd_ready               -141, 270                      -107, 194
+prd_data                612 to 722                     363 to 419
+rst_n                   setup 254                      setup 162
+scan_en                 setup 3226                     setup 2492
+test_mode               setup 272                      setup 172
+scan_in                 -251, 315                      -181, 218
+scan_out                550 to 657                     337 to 398
 ======================  =============================  =============================
 
-Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge), and clock-to-output is the range over the group at 10 fF (north, scan) or 15 fF (south). Note that the models are written without derates, so the parent's own derates act on them, and that the models have a single clock-to-output taken from the block's late paths. The block's early clock-to-output is shorter by up to 20.7 ps at SS and 11.0 ps at FF (from the read-back check), so the parent keeps that much hold margin on paths from the block's outputs, or times those paths flat with the netlist and SPEF.
+Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge), and clock-to-output is the range over the group at 10 fF (north, scan) or 15 fF (south). Note that the models are written without derates, so the parent's own derates act on them, and that the models have a single clock-to-output taken from the block's late paths. The block's early clock-to-output is shorter by up to 19.8 ps at SS and 10.2 ps at FF (from the read-back check), so the parent keeps that much hold margin on paths from the block's outputs, or times those paths flat with the netlist and SPEF.
 
 Power
 -----
@@ -146,12 +149,12 @@ The supply pins are VDD and VSS, each 46 straps of 1.6 um on M9, 10 um apart acr
 figure                               value
 ===================================  =========================================
 supply                               0.63 V at SS, 0.77 V at FF
-power at the sustained workload      55.8 mW at TT
+power at the sustained workload      56.0 mW at TT
 SRAM share in that figure            1.5 mW for each bank, 12 mW in all
-static IR drop inside the block      1.08% on VDD, 0.85% on VSS
+static IR drop inside the block      0.96% on VDD, 1.14% on VSS
 ===================================  =========================================
 
-Power comes from the workload's activity on the final netlist, with the SRAMs at 1.5 mW each, so the SRAM share and the drop that rests on it are estimates. The drop is static, with every M9 pin shape of a rail taken as an ideal supply. The static drop limit is 3% per rail for the block and the parent together, since their drops add, so the parent's share is 1.92% on VDD and 2.15% on VSS.
+Power comes from the workload's activity on the final netlist, with the SRAMs at 1.5 mW each, so the SRAM share and the drop that rests on it are estimates. The drop is static, with every M9 pin shape of a rail taken as an ideal supply. The static drop limit is 3% per rail for the block and the parent together, since their drops add, so the parent's share is 2.04% on VDD and 1.86% on VSS.
 
 Scan
 ----
@@ -186,14 +189,11 @@ Read-back check
 
 ``make check-views`` reads the abstract into a fresh database with the kit's technology LEF and compares its outline, pin count, every pin's layer and position, and the supply pins with the block's. It holds both netlists to the database's instance count. It then times each model around one instance in a small wrapper netlist in OpenSTA, with the clock, uncertainty, port delays and loads of the functional SDC, and compares input setup and hold slack, late clock-to-output slack and the clock insertion with the block's own timing at the same corner, from the final database with its SPEF. Drivers and derates stay out on both sides. The tolerance is 10 ps. The ports compared are ``rec_valid``, ``rec_data[0]``, ``rec_data[127]``, ``pld_valid``, ``pld_data[0]``, ``pld_data[63]``, ``swp_ready``, ``prd_ready`` and ``scan_in[0]`` as inputs, and ``rec_ready``, ``pld_ready``, ``swp_valid``, ``swp_data[63]``, ``prd_valid``, ``prd_data[0]`` and ``scan_out[0]`` as outputs. The early clock-to-output is printed and not judged.
 
-On the release views the inputs and the insertion agreed to 0.1 ps at both corners, and the late clock-to-output to 4.9 ps at SS and 3.9 ps at FF. The check rejects an abstract without ``pld_data[17]`` and a slow model whose setup at ``rec_data[0]`` is 1.5 times too large.
+On the release 1.1 views the inputs and the insertion agreed to 0.1 ps at both corners, and the late clock-to-output to 1.8 ps at SS and 1.7 ps at FF. The check rejects an abstract without ``pld_data[17]`` and a slow model whose setup at ``rec_data[0]`` is 1.5 times too large.
 
 Open items
 ----------
 
-``signoff run`` gives SIGNOFF PASS on the release database, with setup and hold met in both modes at SS, TT and FF, the deck and LVS clean within the kit's limits, and the drop within 3%. The project's sign-off also asks its own checks to pass, and two miss:
+``signoff run`` gives SIGNOFF PASS on the release database, with setup and hold met in both modes at SS, TT and FF, the deck and LVS clean within the kit's limits, and the drop within 3%, and every check of the project's own passes: the clock tree within the plan at SS and FF, every register file copy's slice at most 0.54 against 0.55, the register file group's slack, the SLVT share, the scan shift through all eight chains, the reset check and this read-back. Nothing is left open in the block's sign-off.
 
-- The port register ``u_stream/pin_count[3]`` is clocked 30.7 ps after the mean of the block's registers at SS, against the plan's 30 ps (signoff allows 46.9 ps). The port budgets above already include it.
-- Register file copy 1's slice is filled just past the floorplan check's 0.55 after the ECO. This has no effect at the pins.
-
-Hold at FF passes by 0.6 ps at ``rec_data[52]``, so a parent that times the block flat should keep the margin given under Port budgets. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.
+Margins that the parent should know: hold at FF passes by 9.9 ps at ``u_decoder/cfg_coef[8]`` (inside the block) and at TT by 15.9 ps, so a parent that times the block flat should keep the margin given under Port budgets. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.
