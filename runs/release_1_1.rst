@@ -43,21 +43,21 @@ Own checks, each after its bad input failed as it must: the four-state reset che
 Against release 1.0
 -------------------
 
-=================================  ==================  ==================
-figure                             release 1.0 (run 9) release 1.1 (run 13)
-=================================  ==================  ==================
-signoff run                        PASS                PASS
-own checks                         2 missed            all passed
-setup WNS at SS                    +15.0 ps            +15.1 ps
-hold WNS at FF                     +0.6 ps             +9.9 ps
-register file group, SS setup      +167.5 ps           +213.8 ps
-clock skew, all registers, SS      76.3 ps             51.9 ps
-port register offset, SS           +30.7 ps (miss)     -20.8 ps
-largest copy slice                 0.5504 (miss)       0.54
-port skew (signoff, SS)            31.0 ps             21.1 ps
-static IR drop, VDD and VSS        1.08%, 0.85%        0.96%, 1.14%
-power (workload, TT)               55.8 mW             56.0 mW
-=================================  ==================  ==================
+=================================  ====================  ====================
+figure                             release 1.0 (run 9)   release 1.1 (run 13)
+=================================  ====================  ====================
+signoff run                        PASS                  PASS
+own checks                         2 missed              all passed
+setup WNS at SS                    +15.0 ps              +15.1 ps
+hold WNS at FF                     +0.6 ps               +9.9 ps
+register file group, SS setup      +167.5 ps             +213.8 ps
+clock skew, all registers, SS      76.3 ps               51.9 ps
+port register offset, SS           +30.7 ps (miss)       -20.8 ps
+largest copy slice                 0.5504 (miss)         0.54
+port skew (signoff, SS)            31.0 ps               21.1 ps
+static IR drop, VDD and VSS        1.08%, 0.85%          0.96%, 1.14%
+power (workload, TT)               55.8 mW               56.0 mW
+=================================  ====================  ====================
 
 The pins keep their edges, layers and order. The copies' slices are 2% wider than in release 1.0, and the product stream pins (``prd_*``) moved 0.192 um west with their unit's region; the other pins did not move. The clock insertion in the models is 14 ps (SS) and 10 ps (FF) earlier at the first register and 38 ps and 34 ps earlier at the last.
 
