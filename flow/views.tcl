@@ -16,10 +16,19 @@ if {$view in {func shift}} {
   exit
 }
 
+# TIMING MODELS
+# Two sessions a corner. VIEW=slow (or fast) writes the model with write_timing_model. VIEW=slow_outputs
+# (or fast_outputs) then times the block afresh and writes each output's delay tables from its own late
+# and early paths, which gives the model's final form and the early model.
+set corner [lindex [split $view _] 0]
+set step [expr {[string match *_outputs $view] ? "outputs" : "model"}]
+set written $views/work/jambolan_mcc_${corner}_written.lib
+file mkdir $views/work
+
 # LIBRARIES
 # One corner a session: with both loaded, the fast view takes the slow clock-to-output and hides hold
 # at the next level up.
-set tag [dict get {slow SS fast FF} $view]
+set tag [dict get {slow SS fast FF} $corner]
 foreach flavor $flavors {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}VT_${tag}_nldm_2*.lib*]] {
     read_liberty $lib
@@ -54,9 +63,14 @@ set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so both corners read the same SPEF.
 read_spef $build/$final_stage.spef
 
+if {$step eq "outputs"} {
+  source flow/view_outputs.tcl
+  exit
+}
+
 # TIMING MODEL
-set model $views/jambolan_mcc_$view.lib
-write_timing_model -library_name jambolan_mcc_$view -cell_name jambolan_mcc $model
+set model $written
+write_timing_model -library_name jambolan_mcc_$corner -cell_name jambolan_mcc $model
 
 # The model lists VDD and VSS as plain inputs. They are taken out, so that the cell's pins are those of
 # the functional netlist and the parent sees no unconnected input.
@@ -71,7 +85,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set out [open $model w]
 puts -nonewline $out $text
 close $out
-if {$view ne "slow"} {
+if {$corner ne "slow"} {
   exit
 }
 

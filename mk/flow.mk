@@ -83,24 +83,29 @@ $(FLOW)/7_eco.gds: $(FLOW)/7_eco.odb $(FLOW)/klayout.lyt tools/def_stream_paths.
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# One OpenROAD session a corner for the timing models, and one a mode for the SDC. The slow session also
-# writes the abstract and both netlists. The kit has one set of extraction rules, so one SPEF serves
-# both corners.
+# Two OpenROAD sessions a corner for the timing models: write_timing_model, then the output tables from
+# the block's late paths and, in the early model, its early ones. One session a mode for the SDC. The slow
+# model session also writes the abstract and both netlists. The kit has one set of extraction rules, so
+# one SPEF serves both corners.
 VIEWS := $(FLOW)/views
 VIEW_OPENROAD := FLOW_BUILD=$(FLOW) openroad -exit -no_init -threads 4
-VIEW_INPUTS := $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/views.tcl flow/settings.tcl constraints/func.sdc
-VIEW_FILES := $(addprefix $(VIEWS)/jambolan_mcc,.gds .lef .v _physical.v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEW_INPUTS := $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/views.tcl flow/view_outputs.tcl flow/settings.tcl constraints/func.sdc
+VIEW_FILES := $(addprefix $(VIEWS)/jambolan_mcc,.gds .lef .v _physical.v .spef _slow.lib _slow_early.lib _fast.lib _fast_early.lib \
+  _func.sdc _shift.sdc)
 
 # The finish stage writes the SPEF beside its database.
 $(FLOW)/7_eco.spef: $(FLOW)/7_eco.odb ;
 
-$(VIEWS)/jambolan_mcc_slow.lib $(VIEWS)/jambolan_mcc.lef $(VIEWS)/jambolan_mcc.v $(VIEWS)/jambolan_mcc_physical.v &: $(VIEW_INPUTS)
+$(VIEWS)/jambolan_mcc_slow.lib $(VIEWS)/jambolan_mcc_slow_early.lib $(VIEWS)/jambolan_mcc.lef $(VIEWS)/jambolan_mcc.v \
+  $(VIEWS)/jambolan_mcc_physical.v &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS) $(FLOW)/logs
 	set -o pipefail; VIEW=slow $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_slow.log
+	set -o pipefail; VIEW=slow_outputs $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_slow_outputs.log
 
-$(VIEWS)/jambolan_mcc_fast.lib: $(VIEW_INPUTS)
+$(VIEWS)/jambolan_mcc_fast.lib $(VIEWS)/jambolan_mcc_fast_early.lib &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS) $(FLOW)/logs
 	set -o pipefail; VIEW=fast $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_fast.log
+	set -o pipefail; VIEW=fast_outputs $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_fast_outputs.log
 
 $(VIEWS)/jambolan_mcc_%.sdc: $(FLOW)/7_eco.odb constraints/%.sdc flow/views.tcl flow/settings.tcl
 	mkdir -p $(VIEWS) $(FLOW)/logs
@@ -129,7 +134,10 @@ check-views: views
 	! VIEWS_CORNER=slow VIEWS_WORK=$(FLOW)/checks/views/arc_scaled VIEWS_CASE=tests/cases/views_arc_scaled.tcl \
 	  $(VIEW_OPENROAD) tools/check_views.tcl > $(FLOW)/checks/views/arc_scaled.log 2>&1
 	grep -q "FAIL  slow setup at rec_data\[0\]" $(FLOW)/checks/views/arc_scaled.log
-	@echo "views_pin_removed, views_arc_scaled: rejected"
+	! VIEWS_CORNER=slow VIEWS_WORK=$(FLOW)/checks/views/early_late VIEWS_CASE=tests/cases/views_early_late.tcl \
+	  $(VIEW_OPENROAD) tools/check_views.tcl > $(FLOW)/checks/views/early_late.log 2>&1
+	grep -q "FAIL  slow early at rec_ready:" $(FLOW)/checks/views/early_late.log
+	@echo "views_pin_removed, views_arc_scaled, views_early_late: rejected"
 	@status=0; \
 	for corner in slow fast; do \
 	  VIEWS_CORNER=$$corner $(VIEW_OPENROAD) tools/check_views.tcl 2>&1 | tee $(FLOW)/checks/views/$$corner.log; \

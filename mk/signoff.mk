@@ -18,7 +18,7 @@ signoff: $(FLOW)/7_eco.gds
 	done; \
 	grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOGS)/signoff.log; \
 	grep -E '^(ok|FAIL|XCHECK|regfile|clock tree|scan shift|SLVT)|bad input|limits missed|failed' $(SIGNOFF_LOGS)/own.log; \
-	grep -E 'FAIL|rejected|passed' $(SIGNOFF_LOGS)/views.log | tail -20; \
+	grep -E 'FAIL|rejected|passed|agree|model:' $(SIGNOFF_LOGS)/views.log | tail -20; \
 	exit $$status
 
 signoff-own: $(FLOW)/7_eco.gds

@@ -7,14 +7,16 @@ set database $build/$final_stage.odb
 set spef $build/$final_stage.spef
 set lef_file $views/jambolan_mcc.lef
 set liberty_file $views/jambolan_mcc_$corner.lib
+set early_file $views/jambolan_mcc_${corner}_early.lib
 set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$build/checks/views/$corner"}]
 set tolerance 10.0                     ;# ps, model against the block
 set obstructed {M1 M2 M3 M4 M5 M6 M7}
-set named_inputs {rec_valid rec_data[0] rec_data[127] pld_valid pld_data[0] pld_data[63] swp_ready prd_ready scan_in[0]}
-set named_outputs {rec_ready pld_ready swp_valid swp_data[63] prd_valid prd_data[0] scan_out[0]}
+# Every signal port is compared but these: the clock itself, rst_n, which the flow bounds by a path
+# delay alone, and the two test controls, which the model leaves free and without hold checks.
+set uncompared {clk rst_n scan_en test_mode}
 file mkdir $work
 
-foreach file [list $database $spef $lef_file $liberty_file] {
+foreach file [list $database $spef $lef_file $liberty_file $early_file] {
   if {![file exists $file]} {
     error "$file does not exist"
   }
@@ -202,6 +204,16 @@ proc port_slacks {inputs outputs} {
   return $slacks
 }
 
+set named_inputs {}
+set named_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $uncompared} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend named_inputs [$bterm getName]
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend named_outputs [$bterm getName]
+  }
+}
 set block_slacks [port_slacks $named_inputs $named_outputs]
 
 # The model's insertion is the spread of the clock's arrival at the register and bank clock pins.
@@ -249,7 +261,8 @@ close $out
 
 set script $work/model.tcl
 set out [open $script w]
-puts $out [list read_liberty $liberty_file]
+puts $out [list read_liberty -max $liberty_file]
+puts $out [list read_liberty -min $early_file]
 puts $out [list read_verilog $wrapper]
 puts $out "link_design jambolan_mcc_wrapper"
 puts $out [list read_sdc $compare_sdc]
@@ -275,11 +288,9 @@ foreach line [split [read $in] \n] {
 close $in
 
 # COMPARISON
-# The model has one clock-to-output, taken from the block's late paths. The early clock-to-output is
-# shorter, so the model's output hold slack is optimistic by the gap, which is printed for the parent's
-# hold margin and not judged.
+# The late model is read for max and the early one for min, as the parent reads them, so the late
+# clock-to-output meets setup and the early one hold. Every slack is judged.
 puts [format "%-6s %-16s %12s %12s %8s" check port "block slack" "model slack" diff]
-set early_gap 0.0
 dict for {key block_slack} $block_slacks {
   lassign $key check port
   set model_slack [expr {[dict exists $model_slacks $key] ? [dict get $model_slacks $key] : ""}]
@@ -289,9 +300,7 @@ dict for {key block_slack} $block_slacks {
   }
   set difference [expr {$model_slack - $block_slack}]
   puts [format "%-6s %-16s %12.1f %12.1f %8.1f" $check $port $block_slack $model_slack $difference]
-  if {$check eq "early"} {
-    set early_gap [expr {max($early_gap, $difference)}]
-  } elseif {abs($difference) > $tolerance} {
+  if {abs($difference) > $tolerance} {
     fail [format "%s %s at %s: model slack %.1f ps, block %.1f ps, %.1f ps apart (tolerance %.0f)" \
       $corner $check $port $model_slack $block_slack $difference $tolerance]
   }
@@ -324,7 +333,6 @@ foreach side {min max} {
   }
 }
 
-puts [format "%s early clock-to-output is up to %.1f ps shorter in the block than in the model" $corner $early_gap]
 if {$failures} {
   error "$failures differences between the views and the block at $corner"
 }

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Tables of the integration notes, read from the hand-off views.
 
-Reads the block's LEF abstract and its slow and fast Liberty models and prints, as reStructuredText,
-the pin table (edge, layer, first and last pin centre of each group), the clock insertion and the
-per-group setup, hold and clock-to-output figures. doc/integration.rst carries its output.
+Reads the block's LEF abstract and its slow and fast Liberty models, late and early, and prints, as
+reStructuredText, the pin table (edge, layer, first and last pin centre of each group), the clock
+insertion and the per-group setup, hold and clock-to-output figures. The clock-to-output of a group runs
+from the earliest value of the early model to the latest of the late one, each read at the SDC's load
+plus the pin's own capacitance in the model, as OpenSTA reads it. doc/integration.rst carries its output.
 
     tools/view_tables.py build/flow/views
 
@@ -119,6 +121,7 @@ def main():
     views = Path(sys.argv[1])
     pins = read_lef(views / "jambolan_mcc.lef")
     models = {corner: read_lib(views / f"jambolan_mcc_{corner}.lib") for corner in ("slow", "fast")}
+    early_models = {corner: read_lib(views / f"jambolan_mcc_{corner}_early.lib") for corner in ("slow", "fast")}
 
     groups = {}
     for name, (edge, layer, x, y) in pins.items():
@@ -176,13 +179,22 @@ def main():
             setups = [worst(model[n], "setup_rising", ["rise_constraint", "fall_constraint"]) for n in names]
             holds = [worst(model[n], "hold_rising", ["rise_constraint", "fall_constraint"]) for n in names]
             load = SOUTH_LOAD if group.startswith(SOUTH) else NORTH_LOAD
-            outs = []
+            lates, earlies = [], []
             for n in names:
                 tables = model[n].get("rising_edge")
-                if tables:
-                    outs.append(max(at_load(tables["cell_rise"], load), at_load(tables["cell_fall"], load)))
-            if outs:
-                cells.append(f"{min(outs):.0f} to {max(outs):.0f}")
+                if not tables:
+                    continue
+                early_pin = early_models[corner].get(n, {})
+                early_tables = early_pin.get("rising_edge")
+                if not early_tables:
+                    sys.exit(f"{corner} early model: {n} has no clock-to-output arc")
+                late_load = load + model[n]["capacitance"]
+                early_load = load + early_pin["capacitance"]
+                lates.append(max(at_load(tables["cell_rise"], late_load), at_load(tables["cell_fall"], late_load)))
+                earlies.append(min(at_load(early_tables["cell_rise"], early_load),
+                                   at_load(early_tables["cell_fall"], early_load)))
+            if lates:
+                cells.append(f"{min(earlies):.0f} to {max(lates):.0f}")
             elif all(v is not None for v in setups + holds):
                 cells.append(f"{max(setups):.0f}, {max(holds):.0f}")
             elif all(v is not None for v in setups):
