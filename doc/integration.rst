@@ -3,7 +3,7 @@ Jambolan-MCC integration notes
 
 Jambolan-MCC is an ASAP7 hard macro of 460.782 x 65.340 um that checks the memory consistency of one page stream. The accelerator places 32 of them, one per stream, each in a strip between its trace generator (north) and its page-staging buffer (south). One clock, ``clk``, runs the block at 938 ps. This note is for the engineer who places and connects the slices. What the ports do is specified in the interface note, and the block's own floorplan and clocking in the plan.
 
-Figures below are from release 1.1, built from an empty build folder and checked by run 13. ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left).
+Figures below are from release 1.2, built from an empty build folder and checked by run 14. ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left). Release 1.2 has the layout of release 1.1 and adds the early timing models.
 
 Views
 -----
@@ -17,8 +17,12 @@ jambolan_mcc.gds                layout merged with the cell layouts; the eight `
                                 empty cells, since the kit has no layout for them
 jambolan_mcc.lef                abstract: outline, pins with layer and position, obstructions on M1 to M8,
                                 VDD and VSS on the M9 straps
-jambolan_mcc_slow.lib           timing model at SS (0.63 V, 100 C), routed database with extracted parasitics
-jambolan_mcc_fast.lib           timing model at FF, from the same database and SPEF
+jambolan_mcc_slow.lib           late timing model at SS (0.63 V, 100 C), routed database with extracted
+                                parasitics, for setup
+jambolan_mcc_slow_early.lib     early timing model at SS: each output's clock-to-output from the early
+                                paths, for hold
+jambolan_mcc_fast.lib           late timing model at FF, from the same database and SPEF, for setup
+jambolan_mcc_fast_early.lib     early timing model at FF, for hold
 jambolan_mcc.v                  functional netlist, without fill, decap and tap cells
 jambolan_mcc_physical.v         netlist with every instance and the supply connections
 jambolan_mcc.spef               extracted parasitics; the kit has one set of extraction rules, so one SPEF
@@ -28,7 +32,9 @@ jambolan_mcc_func.sdc           functional mode as the flow last read it on the 
 jambolan_mcc_shift.sdc          scan shift mode, written the same way
 ==============================  ==============================================================================
 
-Each model is written in a session of its own with one corner loaded, because a session with both corners gives the fast model the slow clock-to-output. The models are written from the functional SDC without its ``set_driving_cell``, since ``write_timing_model`` would otherwise count the BUFx4 driver into every arc, and the parent adds its own driver again. In the models ``scan_en`` and ``test_mode`` are free, as in the flow, so the scan ports have arcs too. The models list the signal pins only, as the functional netlist does.
+Each corner's models are written in sessions with that corner alone loaded, because a session with both corners gives the fast model the slow clock-to-output. The models are written from the functional SDC without its ``set_driving_cell``, since ``write_timing_model`` would otherwise count the BUFx4 driver into every arc, and the parent adds its own driver again. In the models ``scan_en`` and ``test_mode`` are free, as in the flow, so the scan ports have arcs too. The models list the signal pins only, as the functional netlist does.
+
+``write_timing_model`` gives each output a single clock-to-output, taken from the late paths. A second session at each corner times the block afresh and moves each output's delay tables by a constant for each transition, so that at the SDC's load plus the pin's capacitance in the model (the block's own wire to the pin, which the parent's timer adds to its load) they give the block's late arrival in the late model and its early arrival in the early model. The transition tables, the input arcs and the clock arcs are ``write_timing_model``'s and the same in both. The parent reads the late model for setup and the early one for hold at each corner: in OpenSTA ``read_liberty -max`` and ``read_liberty -min``, or the minimum and maximum library settings of another timer. Read alone, the late model takes both roles, and its outputs' hold slack is then too large by the gap given under Port budgets.
 
 Outline and pins
 ----------------
@@ -114,31 +120,31 @@ scan_*, test_mode      scan controller     188             722            functi
 
 The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.3 ns at SS (setup arcs of 3,226 ps at SS and 2,492 ps at FF), which the shift period allows.
 
-The models give the block's side relative to the edge at its clock pin. In release 1.1:
+The models give the block's side relative to the edge at its clock pin. In release 1.2:
 
 ======================  =============================  =============================
 pins                    SS: setup, hold, clk to out    FF: setup, hold, clk to out
 ======================  =============================  =============================
 rec_valid               -138, 316                      -117, 213
-rec_ready               607 to 607                     365 to 365
+rec_ready               582 to 609                     355 to 366
 rec_data                -135, 331                      -116, 217
 pld_valid               -74, 302                       -39, 184
-pld_ready               714 to 714                     452 to 452
+pld_ready               692 to 719                     435 to 456
 pld_data                -92, 324                       -80, 218
-swp_valid               647 to 647                     388 to 388
+swp_valid               633 to 655                     378 to 392
 swp_ready               -101, 314                      -65, 211
-swp_data                624 to 752                     375 to 435
-prd_valid               670 to 670                     393 to 393
+swp_data                610 to 760                     367 to 440
+prd_valid               649 to 672                     384 to 394
 prd_ready               -141, 270                      -107, 194
-prd_data                612 to 722                     363 to 419
+prd_data                588 to 724                     354 to 421
 rst_n                   setup 254                      setup 162
 scan_en                 setup 3226                     setup 2492
 test_mode               setup 272                      setup 172
 scan_in                 -251, 315                      -181, 218
-scan_out                550 to 657                     337 to 398
+scan_out                532 to 658                     328 to 399
 ======================  =============================  =============================
 
-Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge), and clock-to-output is the range over the group at 10 fF (north, scan) or 15 fF (south). Note that the models are written without derates, so the parent's own derates act on them, and that the models have a single clock-to-output taken from the block's late paths. The block's early clock-to-output is shorter by up to 19.8 ps at SS and 10.2 ps at FF (from the read-back check), so the parent keeps that much hold margin on paths from the block's outputs, or times those paths flat with the netlist and SPEF.
+Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge). Clock-to-output runs over the group from the earliest value of the early model to the latest of the late model, at 10 fF (north, scan) or 15 fF (south) plus the pin's capacitance in the model. Note that the models are written without derates, so the parent's own derates act on them. An output's early clock-to-output is shorter than its late one by up to 20.8 ps at SS and 11.1 ps at FF (``rec_ready``), which is what a parent that read the late model alone would take as hold margin that the block does not have.
 
 Power
 -----
@@ -177,7 +183,7 @@ The shift protocol at 100 MHz:
 - ``clk`` runs at 10 ns, and the tester's input and output delays are 2 ns on every pin.
 - A load or unload takes at least 1,182 shift cycles.
 
-If the parent concatenates the chains of several slices, each hop from one slice's ``scan_out`` to the next slice's ``scan_in`` is timed with the models, with the hold margin given under Port budgets.
+If the parent concatenates the chains of several slices, each hop from one slice's ``scan_out`` to the next slice's ``scan_in`` is timed with the models, the early one for hold.
 
 SRAM model
 ----------
@@ -187,13 +193,13 @@ The banks are ``fakeram_256x64`` macros, which have a single typical Liberty vie
 Read-back check
 ---------------
 
-``make check-views`` reads the abstract into a fresh database with the kit's technology LEF and compares its outline, pin count, every pin's layer and position, and the supply pins with the block's. It holds both netlists to the database's instance count. It then times each model around one instance in a small wrapper netlist in OpenSTA, with the clock, uncertainty, port delays and loads of the functional SDC, and compares input setup and hold slack, late clock-to-output slack and the clock insertion with the block's own timing at the same corner, from the final database with its SPEF. Drivers and derates stay out on both sides. The tolerance is 10 ps. The ports compared are ``rec_valid``, ``rec_data[0]``, ``rec_data[127]``, ``pld_valid``, ``pld_data[0]``, ``pld_data[63]``, ``swp_ready``, ``prd_ready`` and ``scan_in[0]`` as inputs, and ``rec_ready``, ``pld_ready``, ``swp_valid``, ``swp_data[63]``, ``prd_valid``, ``prd_data[0]`` and ``scan_out[0]`` as outputs. The early clock-to-output is printed and not judged.
+``make check-views`` reads the abstract into a fresh database with the kit's technology LEF and compares its outline, pin count, every pin's layer and position, and the supply pins with the block's. It holds both netlists to the database's instance count. It then times each corner's models around one instance in a small wrapper netlist in OpenSTA, the late model read with ``-max`` and the early one with ``-min``, with the clock, uncertainty, port delays and loads of the functional SDC. It compares setup and hold slack at every input, late and early slack at every output, and the clock insertion with the block's own timing at the same corner, from the final database with its SPEF. Every signal port is compared but ``clk``, ``rst_n`` (bounded in the flow by a path delay alone) and ``scan_en`` and ``test_mode`` (free in the models, without hold checks): 204 inputs and 140 outputs. Drivers and derates stay out on both sides. The tolerance is 10 ps.
 
-On the release 1.1 views the inputs and the insertion agreed to 0.1 ps at both corners, and the late clock-to-output to 1.8 ps at SS and 1.7 ps at FF. The check rejects an abstract without ``pld_data[17]`` and a slow model whose setup at ``rec_data[0]`` is 1.5 times too large.
+On the release 1.2 views (run 14) every compared slack and the insertion agreed with the block's own to 0.0 ps as printed (within 0.05 ps) at both corners. The check rejects an abstract without ``pld_data[17]``, a slow model whose setup at ``rec_data[0]`` is 1.5 times too large, and the slow late model read for hold as well, as release 1.1's models were made to be read (all 140 outputs then miss their early slack by 13.9 to 20.5 ps).
 
 Open items
 ----------
 
 ``signoff run`` gives SIGNOFF PASS on the release database, with setup and hold met in both modes at SS, TT and FF, the deck and LVS clean within the kit's limits, and the drop within 3%, and every check of the project's own passes: the clock tree within the plan at SS and FF, every register file copy's slice at most 0.54 against 0.55, the register file group's slack, the SLVT share, the scan shift through all eight chains, the reset check and this read-back. Nothing is left open in the block's sign-off.
 
-Margins that the parent should know: hold at FF passes by 9.9 ps at ``u_decoder/cfg_coef[8]`` (inside the block) and at TT by 15.9 ps, so a parent that times the block flat should keep the margin given under Port budgets. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.
+Margins that the parent should know: hold at FF passes by 9.9 ps at ``u_decoder/cfg_coef[8]`` (inside the block) and at TT by 15.9 ps. A parent that times the block flat, with its netlist and SPEF, reads these paths itself and has only that margin for any difference between its timing and the block's. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.
