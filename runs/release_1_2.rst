@@ -30,6 +30,28 @@ with ``record`` passed. Every figure of signoff's report equals run 13's but the
 
 Own checks, each after its bad input failed as it must, gave run 13's figures: the four-state reset check (XCHECK PASS), the scan shift through all eight chains (1,195 to 1,197 flops), the SLVT share, the register file group (setup +213.8 ps at SS; hold +25.4 ps at SS and +9.3 ps at FF), the clock tree check within the plan at SS and FF, and the floorplan check (copies at 0.54, 0.54 and 0.53 against 0.55, every unit in its slice).
 
+Worst paths
+-----------
+
+The worst path of each of signoff's setup and hold reports, both modes at every corner, as ``tools/worst_paths.py`` prints it from run 14's ``timing`` folder. Shift mode's setup is against its 100 MHz clock. The ``regfile`` group holds the register file's read, bypass and write-back paths, and its worst setup is +213.8 ps at SS. Run 12's hold pass left the same two worst paths (setup at SS from ``pld_valid``, hold at FF into ``u_decoder/cfg_coef[8]``), and ``clean_run.rst`` prints them in full.
+
+=====  ======  =====  ==========  =======  =============================================================  =============================================================
+mode   corner  check  slack (ps)  group    startpoint                                                     endpoint
+=====  ======  =====  ==========  =======  =============================================================  =============================================================
+func   SS      setup  +15.1       clk      ``pld_valid``                                                  ``u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_``
+func   SS      hold   +21.8       clk      ``lanes[0].u_lane/writeback[4][5]$_DFF_P_``                    ``lanes[0].u_lane/writeback[5][5]$_DFF_P_``
+func   TT      setup  +110.0      clk      ``pld_valid``                                                  ``u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_``
+func   TT      hold   +15.9       regfile  ``u_regfile/copies[2].u_copy/g_entry[30].stored[20]$_DFF_P_``  ``u_regfile/copies[2].u_copy/g_entry[32].stored[13]$_DFF_P_``
+func   FF      setup  +163.5      clk      ``pld_valid``                                                  ``u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_``
+func   FF      hold   +9.9        clk      ``u_decoder/u_buffer/out_data[8]$_DFFE_PP_``                   ``u_decoder/cfg_coef[8]$_DFF_P_``
+shift  SS      setup  +7546.1     clk      ``pld_valid``                                                  ``u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_``
+shift  SS      hold   +21.8       clk      ``lanes[0].u_lane/writeback[4][5]$_DFF_P_``                    ``lanes[0].u_lane/writeback[5][5]$_DFF_P_``
+shift  TT      setup  +7641.0     clk      ``pld_valid``                                                  ``u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_``
+shift  TT      hold   +15.9       clk      ``lanes[2].u_lane/addend_b[4][9]$_DFF_P_``                     ``lanes[2].u_lane/m1_a[27]$_DFF_P_``
+shift  FF      setup  +7694.5     clk      ``pld_valid``                                                  ``u_stream/u_load_buffer/tail_data[32]$_DFFE_PP_``
+shift  FF      hold   +9.9        clk      ``u_decoder/u_buffer/out_data[8]$_DFFE_PP_``                   ``u_decoder/cfg_coef[8]$_DFF_P_``
+=====  ======  =====  ==========  =======  =============================================================  =============================================================
+
 Views
 -----
 

@@ -67,7 +67,7 @@ Other targets: `make bench` (the testbench alone), `make model` (Murphi models, 
 | tb/ | self-checking testbench and its reference model; `tb/models/` holds cell models for the project's own simulations |
 | model/ | Python reference model and vector generator; Murphi models in `model/murphi/` |
 | tests/cases/ | known-answer vectors and bad inputs for the project's own checks |
-| tools/ | schedule generator and checker, own checks, view read-back, the integration notes' table generator and the DEF step ahead of streaming |
+| tools/ | schedule generator and checker, own checks, view read-back, the integration notes' table generator, the run records' worst-path table and the DEF step ahead of streaming |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the Tcl stages of the flow, from floorplan to ECO and views |
 | signoff/ | sign-off configuration, locked limits, pending list |
