@@ -71,7 +71,7 @@ Placement rules for the parent:
 - The block is placed unrotated, north edge up, so that the record pins face the trace generator and the stream pins face the staging buffer.
 - The abstract obstructs M1 to M8 from x = 0 to 459.707 um over the full height. The parent routes no wire on M1 to M8 over the block. M8 carries straps over the banks, so it is obstructed as well.
 - M9 holds only the block's supply straps. The parent may use the M9 gaps between them, at the kit's spacing from the straps.
-- The west pins are reached from the west, so a slice's west edge cannot abut another slice's east edge. The parent leaves a routing channel west of each slice for its 21 west pins. The east edge has no pins and can abut a neighbour that leaves it free.
+- The west pins are reached from the west, so a slice's west edge cannot abut another slice's east edge. The parent leaves a routing channel west of each slice for its 20 west pins. The east edge has no pins and can abut a neighbour that leaves it free.
 - The north and south pins are reached straight from outside the outline. The trace generator and staging buffer pins should line up with the pin ranges above to keep the stream wires short, because the south budgets leave the staging buffer 469 ps.
 
 Clock

@@ -6,25 +6,27 @@ Jambolan-MCC is the memory-consistency checker slice of the prover accelerator, 
 Units
 -----
 
-The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports. The cell counts below are those of the first synthesis at three lanes (60,389 cells with the macros, 13,200 um2), except the register file's, which is that of run 5 with one copy per lane (9,397 cells a copy, 69,275 cells in all, 14,700 um2). The single six-port file of the first synthesis had 19,363 cells. With the read address registers in the copies and the write selects sent decoded (run 7), synthesis gives 68,466 cells with the macros (14,688 um2).
+The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports. The cell counts below are those of the release netlist, which synthesis has given since run 7 (68,466 cells with the macros, 14,688 um2), each with its submodules. The first synthesis at three lanes gave 60,389 cells with the macros (13,200 um2), of which 19,363 were the single six-port register file. Run 5, with one copy per lane, gave 69,275 (9,397 cells a copy). The read address registers in the copies and the write selects sent decoded (run 7) brought each copy to 8,849.
 
-The planned size is therefore about 69,000 cells, not the 52,000 first estimated. The difference is the register file: one copy per lane costs about 28,000 cells against 19,000 for the single six-port file, and the lanes came out near 9,800 cells each against the 8,000 estimated. The single file could not be routed in the strip (see Register file), so the copies stay. A fourth lane adds one lane, a fourth register file copy and a fourth write port on every copy, about 20,000 cells, so three lanes come nearer the planned 52,000 and ``LANES`` is set to 3.
+The planned size is therefore about 69,000 cells, not the 52,000 first estimated. The difference is the register file: one copy per lane costs about 26,500 cells against 19,000 for the single six-port file, and the lanes came out near 9,900 cells each against the 8,000 estimated. The single file could not be routed in the strip (see Register file), so the copies stay. A fourth lane adds one lane, a fourth register file copy and a fourth write port on every copy, about 20,000 cells, so three lanes come nearer the planned 52,000 and ``LANES`` is set to 3.
 
 ===============  =====================================================================  ==============
 module           contents                                                               cells
 ===============  =====================================================================  ==============
-mcc_reset        reset synchronizer (``mcc_sync``), core and port reset stages           7
-mcc_decoder      record input buffer at the pins, opcode decode, field checks, CFG      1,576
+mcc_reset        reset synchronizer (``mcc_sync``), core and port reset stages           11
+mcc_decoder      record input buffer at the pins, opcode decode, field checks, CFG      1,577
                  coefficient register
-mcc_access       page state, SRAM read-modify-write, timestamp compare, load and        3,196
+mcc_access       page state, SRAM read-modify-write, timestamp compare, load and        3,200
                  sweep word traffic, staging queue of pairs
-mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read       1,078
-                 multiplexer and read register
-mcc_stream       load stream input and header match, sweep and product output           3,463
+mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read       1,088 and
+                 multiplexer and read register                                          8 macros
+mcc_stream       load stream input and header match, sweep and product output           3,471
                  buffers at the pins, product capture and status
-mcc_lane         Montgomery multiply-accumulate lane, eight stages                      9,579 each
-mcc_regfile      48 x 31 bits, 2·LANES read, LANES write ports, one copy per lane       28,191
-mcc_sequencer    modulo-scheduled issue from static tables, staging registers           2,924
+mcc_lane         Montgomery multiply-accumulate lane, eight stages                      9,911 to
+                                                                                        9,915 each
+mcc_regfile      48 x 31 bits, 2·LANES read, LANES write ports, one copy per lane       26,547
+                 (8,849 cells a copy)
+mcc_sequencer    modulo-scheduled issue from static tables, staging registers           2,816
 mcc_clock_gate   wrapper around the kit's ICG cell                                       1 cell
 mcc_sync         two-stage synchronizer                                                  2 flops
 mcc_sram         one bank, ``fakeram_256x64`` behind its own clock gate                  macro
@@ -230,7 +232,7 @@ The SRAM has only a typical timing view and a typical energy figure. Every SRAM 
 Floorplan
 ---------
 
-The outline is a strip about 7:1 with its long edges north and south, between the trace generator to the north and the page-staging buffer to the south. The flow sizes it from the synthesized netlist after the scan swap, so that standard cells and macros fill 53% of the core. With the register file copies that is 14,832 um2 of cells and macros, a core of 27,985 um2, and 458.6 x 61.0 um (run 5). RTL freeze was declared with the first routed pass (run 6), and the outline is now fixed: a die of 460.782 x 65.340 um (30,107.5 um2, 7.05:1) around a core of 458.622 x 61.020 um (27,985 um2), which the run 6 netlist fills to 53.0% at the start. After freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit. A lane count of 4 adds about 20,000 cells and would raise the utilization to about 64% in an outline sized for 3, so LANES is settled at the first synthesis, before the outline freezes.
+The outline is a strip about 7:1 with its long edges north and south, between the trace generator to the north and the page-staging buffer to the south. The flow sized it from the synthesized netlist, before the scan swap, so that standard cells and macros fill 53% of the core. With the register file copies that was 14,832 um2 of cells and macros, a core of 27,985 um2, and 458.6 x 61.0 um (run 5). RTL freeze was declared with the first routed pass (run 6), and the outline is now fixed: a die of 460.782 x 65.340 um (30,107.5 um2, 7.05:1) around a core of 458.622 x 61.020 um (27,985 um2), which the run 6 netlist filled to 53.0% at the start and the release netlist fills to 52.9% (14,802 um2 of cells and macros in run 14). After freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit. A lane count of 4 adds about 20,000 cells and would raise the utilization to about 64% in an outline sized for 3, so LANES is settled at the first synthesis, before the outline freezes.
 
 ============  ==================================================================================
 x range       contents
@@ -239,7 +241,7 @@ west part     the eight banks as four mirrored pairs, upright (42 um tall), flus
               core edge, pins facing a 14 um channel inside each pair; the decoder under the record
               pins in the rows above the macros; the access, bank bus and load and sweep logic in
               those rows and the channels
-east part     the sequencer and pair queue at the west end, then for each lane in turn its
+east part     the sequencer at the west end, then for each lane in turn its
               register file copy and the lane itself, lane 0 first
 ============  ==================================================================================
 
@@ -249,15 +251,15 @@ Each macro pair takes 2 x 16.72 + 14 = 47.4 um, so the bank row is about 190 um 
 pins        edge    placement
 ==========  ======  =============================================================
 rec_*       north   over the decoder, in the west part
-pld_*       south   under the banks, in gaps between macro pairs
+pld_*       south   under the east end of the bank row
 swp_*       south   under the banks, next to the load pins
 prd_*       south   under lane 0's register file copy, next to the sequencer
-clk, rst_n  west    middle of the edge
+clk, rst_n  west    above the west bank (y = 46 to 48 um)
 scan_*,     west    beside the clock
 test_mode
 ==========  ======  =============================================================
 
-Each stream's ready or valid pin sits inside its own data pins so that the ready fan-out to the output buffer stays short.
+Each group begins at its west end with its valid and ready pins, followed by its data pins in index order, at 0.096 um.
 
 Clocks and constraints
 ----------------------
@@ -267,8 +269,8 @@ One clock, ``clk``, enters on the west edge. The tree runs east along the strip 
 - every clock gate with more than 64 registers is cloned, and each clone takes one compact group of them (10 gates, 62 clones), so that no gated branch is much deeper than a register file entry's
 - the builder builds the tree, and its delay buffers are taken out again
 - each bank clock pin, the only load of its bank's gate, gets a buffer beside it
-- a register more than 30 um from its leaf buffer moves to the nearest leaf under the same clock gate (or the same ungated root), if that leaf is less than half as far (13 registers, among them a sweep output register 86 um from its leaf)
-- a leaf buffer more than 5 um from the centre of its registers moves there (232 leaves; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
+- a register more than 30 um from its leaf buffer moves to the nearest leaf under the same clock gate (or the same ungated root), if that leaf is less than half as far (12 registers in run 14; on run 7's placement 13, among them a sweep output register 86 um from its leaf)
+- a leaf buffer more than 5 um from the centre of its registers moves there (187 leaves in run 14; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
 - each branch (one gate's registers, or the ungated registers) is padded with buffers ahead of its gate or root, by measured timing, up to the latest branch's mean arrival
 
 A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. The tree stage balances on placement parasitics, which read long tree nets short: in run 9 it estimated the latest port register 17.3 ps after the mean, and extraction found 30.7 ps. The ECO stage therefore reads each leaf's arrival on the extracted parasitics and sizes up the buffer that drives any leaf more than 25 ps after the mean, from BUFx12 to BUFx16f (7 ps earlier on run 9's database for the stream unit's leaves), and puts one delay buffer ahead of any leaf more than 25 ps before it (about 22 ps later: run 10's leaves nearest the ungated root, at x = 200 to 220 um, came 41.4 ps early). The port budgets' reference is the register nearest that mean at every corner loaded, found from the timing that the session holds when it reads the SDC; the ECO stage reads the extracted parasitics first, so that it takes the register that sign-off takes (run 9's ECO read the SDC without them, took a register 14 ps late at FF, and left 0.6 ps of hold at ``rec_data[52]`` that it saw as 14.4 ps). Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
@@ -307,9 +309,9 @@ Hold is repaired with a margin of 10 ps, for the flat timing of the parent, at b
 Power grid
 ----------
 
-The standard-cell rows have M1 and M2 rails. The grid straps are on M8 and M9 only, so that M1 to M7 stay free for signals, and via stacks join the straps to the rails. The macros' M4 supply pins are joined by a macro grid of M5 and M8 straps. The block's supply pins are its M9 straps. The via arrays keep the deck's cut and width rules: the stack from the rails to M9 keeps two cuts a layer at a pitch of 0.114 um, the pitch of the banks' M8 to M9 arrays, since V8 needs 97 nm with 40 nm cuts and 57 nm between them (at 0.078 um run 7 had 2,077 V8 spacing markers). The arrays from M5 to M8 over the banks take six rows of cuts at 0.078 um, so that their M6 pads are 444 nm tall, within M6's 640 nm width (run 7: 1.5 um pads with 20 rows, M6.W.2). The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
+The standard-cell rows have M1 and M2 rails. Over the rows the grid straps are on M9 only, and via stacks join them to the rails, so that M1 to M7 stay free for signals. An M8 strap there would cover the rails beneath it and cut them off. The macros' M4 supply pins are joined by a macro grid of M5 straps (0.12 um at a 5.4 um pitch) and M8 straps (1.6 um), over the banks alone. The block's supply pins are its M9 straps. The via arrays keep the deck's cut and width rules: the stack from the rails to M9 keeps two cuts a layer at a pitch of 0.114 um, the pitch of the banks' M8 to M9 arrays, since V8 needs 97 nm with 40 nm cuts and 57 nm between them (at 0.078 um run 7 had 2,077 V8 spacing markers). The arrays from M5 to M8 over the banks take six rows of cuts at 0.078 um, so that their M6 pads are 444 nm tall, within M6's 640 nm width (run 7: 1.5 um pads with 20 rows, M6.W.2). The static drop must stay within 3% of the supply on each rail, counting the Liberty power of the workload and 1.5 mW for every SRAM.
 
 Scan
 ----
 
-Every flop becomes an ``SDFH`` scan flop after synthesis. The flops are stitched by location into 8 chains of equal length between ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` as the shift enable. No chain starts or ends on a synchronizer's first stage. Once the clock tree is built, each chain is reordered so that flops on one clock leaf net are neighbours, and a shift hop crosses the skew between two branches only where the chain moves to the next leaf. The chain keeps its flops, and the first stage of a synchronizer stays directly in front of its second stage. In test mode the reset synchronizer is bypassed and every clock gate is forced open by ``scan_en``. The 4 handshake flops are never behind a clock gate, so that the port reset clears them on the edge it is sampled.
+Every flop becomes an ``SDFH`` scan flop after synthesis. The flops are stitched by location into 8 chains of 1,195 to 1,197 flops between ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` as the shift enable. No chain starts or ends on a synchronizer's first stage. Once the clock tree is built, each chain is reordered so that flops on one clock leaf net are neighbours, and a shift hop crosses the skew between two branches only where the chain moves to the next leaf. The chain keeps its flops, and the first stage of a synchronizer stays directly in front of its second stage. In test mode the reset synchronizer is bypassed and every clock gate is forced open by ``scan_en``. The 4 handshake flops are never behind a clock gate, so that the port reset clears them on the edge it is sampled.
