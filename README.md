@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `5194847` (the `release-1.2` tag) with an empty HOME it passed in 17 minutes 2 seconds on this machine with nothing else running (8 threads for the flow, 4 for `signoff`), under the 20-minute target. Earlier: 18 minutes 54 seconds from `070efd2` on an idle machine; 20 minutes 19 seconds from `feb395a` beside run 13's detailed route; 20 minutes 7 seconds from `8dc02bb` at the lowest priority beside run 14's first stages. Later commits change only records and documents.
+It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `ee473e0` with an empty HOME it passed in 17 minutes 59 seconds on this machine with nothing else running (8 threads for the flow, 4 for `signoff`), under the 20-minute target. Earlier: 17 minutes 2 seconds from `5194847` (the `release-1.2` tag), idle; 18 minutes 54 seconds from `070efd2` on an idle machine; 20 minutes 19 seconds from `feb395a` beside run 13's detailed route; 20 minutes 7 seconds from `8dc02bb` at the lowest priority beside run 14's first stages. Later commits change only records and documents.
 
 `make signoff` builds everything from the sources (synthesis, scan, floorplan, grid, placement, clock tree, global and detailed routing, fill, extraction, two rounds of the ECO stage `flow/eco.tcl` on the routed database and its hold-only pass, the GDS and the hand-off views: GDS, LEF, late and early Liberty models at SS and FF, functional and physical netlists, SPEF and the SDC of each mode), reads the views back (`make check-views`), runs `signoff run signoff/jambolan_mcc.toml` whole, and then the project's own checks on the final database: the four-state reset check, a scan shift simulation through all eight chains, the SLVT share, the register file group's worst slack at SS, the clock tree's insertion and skew at SS and FF, and the floorplan check (each slice's utilization and every unit in its slice). Each own check is seen to fail on its bad input in `tests/cases`. Run 14, the release 1.2 run, took 4 hours 9 minutes from an empty build folder in one `make signoff`: detailed routing 71 minutes, the ECO rounds 39 and 38, the hold pass 33, the views and checks 35, with a CI run beside its first stages (`runs/release_1_2.rst`). Alone, run 10 took 3 hours 2 minutes to the end of its checks without the hold pass.
 
