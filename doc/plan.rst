@@ -91,10 +91,18 @@ M4     add p when the fold is negative, start of x11 (x + 2x + 8x and the quotie
 A1     end of x11 and its reduction mod p, negation for a subtract, choice of the
        addend other than the accumulator
 A2     accumulate: the addend plus the product, mod p (the accumulator loop alone)
-W      the accumulator drives the lane's write port
+W      the write-back value register drives the lane's write port
 =====  ===========================================================================
 
 An operation issued in cycle c is in W in cycle c + 7, and the entry's flops take the result at the end of that cycle. Any port reads the new value in cycle c + 8, so no bypass multiplexer is needed and operand read to write-back is exactly 8 cycles. The accumulator loop is inside A2, so a chain of four operations issues in four consecutive cycles on one lane. An entry read as addend uses the lane's second read port, so it is only allowed when operand B comes from the staging registers.
+
+Most stage registers load on every cycle of the lane's clock, and its gate is open while any operation is in flight, which was 99.7% of the workload's cycles in run 14. Three groups of registers load only when an operation uses them, each behind a clock gate of its own on ``clk``. In run 14 the lanes drew 18.0 mW and the write data fan-out into the copies 3.1 mW of the 56.02 mW at TT on the workload.
+
+- The five stages of ``addend_b`` load only for an operation whose addend is an entry (codes 2 and 3), which is 16 of the PAIR table's 116 operations. Otherwise each stage holds its last value. ``a2_base`` passes that value on, and A2 ignores it because the addend is then zero or the accumulator.
+- The x11 rows into A1 (``a1_times_sum``, ``a1_times_carry``, ``a1_offset_low`` and ``a1_offset_high``) load only for an operation with x11 set, which is 24 of the 116. The two A1 adders then keep their inputs, and A1 takes ``a1_value`` for every other operation.
+- The write-back value (``result_value``) takes the A2 result on the edge on which the accumulator takes it, but only when the operation writes back or is captured (25% of the workload's cycles). The 31 data bits into every entry of the three copies therefore hold between write-backs. It loads on the same edge as ``wb_select`` and the capture flag, with the value that the accumulator takes, so the copies and the product engine see what they saw from the accumulator before.
+
+Each of these registers is read only for an operation that loaded it, in the cycle in which that operation is in the next stage. In a bubble the stale value reaches A2, whose result is then not taken, since the accumulator, ``result_value``, ``wb_select`` and the capture flag all load only for a valid operation.
 
 Register file
 -------------
@@ -271,7 +279,9 @@ One clock, ``clk``, enters on the west edge. The tree runs east along the strip 
 - each bank clock pin, the only load of its bank's gate, gets a buffer beside it
 - a register more than 30 um from its leaf buffer moves to the nearest leaf under the same clock gate (or the same ungated root), if that leaf is less than half as far (12 registers in run 14; on run 7's placement 13, among them a sweep output register 86 um from its leaf)
 - a leaf buffer more than 5 um from the centre of its registers moves there (187 leaves in run 14; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
-- each branch (one gate's registers, or the ungated registers) is padded with buffers ahead of its gate or root, by measured timing, up to the latest branch's mean arrival
+- each branch (one gate's registers, or the ungated registers) is padded with HB1xp67 delay cells, by measured timing, up to the latest branch's mean arrival: behind the gate, with a BUFx4 as the last stage, where the gate's enable has more than 150 ps of setup slack, and ahead of the gate or the ungated root otherwise
+
+Padding behind a gate toggles only while the gate is open. Release 1.2 padded with 602 BUFx12 ahead of the gates, which drew 4.43 mW at TT on the workload, and 381 of them stood ahead of register file entry gates that open only on a write to their entry. A padded gate's clock pin then arrives ahead of its registers by the padding, which the enable path pays for, hence the slack condition. HB4xp67 was tried as a coarser step and gave about 85 ps ahead of a lane gate instead of 55 ps, since its slow edge slows the gate too, so only the small cell is used. On run 14's placement the stage put 198 of 231 branches' padding behind the gate and ended with branch means of 500.9 to 520.5 ps at SS.
 
 A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. The tree stage balances on placement parasitics, which read long tree nets short: in run 9 it estimated the latest port register 17.3 ps after the mean, and extraction found 30.7 ps. The ECO stage therefore reads each leaf's arrival on the extracted parasitics and sizes up the buffer that drives any leaf more than 25 ps after the mean, from BUFx12 to BUFx16f (7 ps earlier on run 9's database for the stream unit's leaves), and puts one delay buffer ahead of any leaf more than 25 ps before it (about 22 ps later: run 10's leaves nearest the ungated root, at x = 200 to 220 um, came 41.4 ps early). The port budgets' reference is the register nearest that mean at every corner loaded, found from the timing that the session holds when it reads the SDC; the ECO stage reads the extracted parasitics first, so that it takes the register that sign-off takes (run 9's ECO read the SDC without them, took a register 14 ps late at FF, and left 0.6 ps of hold at ``rec_data[52]`` that it saw as 14.4 ps). Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
 
@@ -302,7 +312,7 @@ register file write    about 100 logic     select and data registers to the entr
 SRAM read              240 + 150 wire      clock to output (derated) and the bank mux
 =====================  ==================  =======================================
 
-The register file's read and write-back paths form their own path group (``regfile``), with no multicycle or false path, and its worst slack is reported at every stage. The group holds every path from and to the copies' registers (the read address registers and the entries) and every path to the entries' clock gates' enables, which is the tightest write check. The issue paths from the sequencer to the read address registers are therefore in the group too. ``rst_n`` has no port budget because it is asynchronous at the pin. It is bounded by a maximum delay to the synchronizer's first stage and has no hold check. LVT cells come first and SLVT cells are allowed on at most 35% of the cells.
+The register file's read and write-back paths form their own path group (``regfile``), with no multicycle or false path, and its worst slack is reported at every stage. The group holds every path from and to the copies' registers (the read address registers and the entries) and every path to the entries' clock gates' enables, which is the tightest write check. The issue paths from the sequencer to the read address registers are therefore in the group too. ``rst_n`` has no port budget because it is asynchronous at the pin. It is bounded by a maximum delay to the synchronizer's first stage and has no hold check. LVT cells come first and SLVT cells are allowed on at most 35% of the cells. The register file copies' cells are set to LVT after synthesis, and timing repair takes SLVT back only where a path needs it. In run 14 the copies' SLVT cells, mostly synthesis fan-out buffers, drew 6.2 mW of the copies' 9.4 mW at TT, an SLVT buffer takes 15 to 20% more energy a transition than its LVT twin, and the ``regfile`` group had 213.8 ps of setup slack at SS.
 
 Hold is repaired with a margin of 10 ps, for the flat timing of the parent, at both corners in each mode, on the extracted parasitics of the routed database. The ECO stage runs two repair rounds (clock leaves, slew and load, setup, hold) and then a hold-only pass, each in a session of its own, and each reroutes only the nets of the cells that it adds, resizes or moves. A round's repairs read new nets on estimates and its reroute comes after them, so the last step must repair hold alone and change as few nets as it can: in run 11 the last round's reroute moved an inverter ahead of ``u_decoder/cfg_coef[8]`` from +26.8 ps to -8.3 ps of hold at FF, after that round's hold repair had run.
 

@@ -78,15 +78,56 @@ module mcc_lane (
 
   always_ff @(posedge lane_clk) begin
     operation[M1] <= {iss_addend, iss_sub, iss_x11};
-    addend_b[M1] <= rd_b;
     writeback[M1] <= {iss_wb, iss_wb_addr, iss_tag};
     for (int stage = M1 + 1; stage < A2; stage++) begin
       operation[stage] <= operation[stage-1];
-      addend_b[stage] <= addend_b[stage-1];
     end
     for (int stage = M1 + 1; stage < STAGES; stage++) begin
       writeback[stage] <= writeback[stage-1];
     end
+  end
+
+  // ADDEND B
+  // Only an operation whose addend is B reads addend_b at A1 (14% of the
+  // workload's operations), so each stage's copy has its own clock gate and
+  // loads only for such an operation. The others hold the last value, which
+  // nothing reads: a2_base is used only when the addend is B.
+  function automatic logic uses_b(logic [1:0] code);
+    return code != ADDEND_ZERO && code != ADDEND_ACC;
+  endfunction
+
+  for (genvar stage = M1; stage < A2; stage++) begin : g_addend_b
+    logic        load;
+    logic        stage_clk;
+    logic [30:0] source;
+    logic [30:0] held;
+
+    if (stage == M1) begin : g_issue
+      assign load = iss_valid & uses_b(iss_addend);
+      assign source = rd_b;
+    end else begin : g_shift
+      // Only the addend field is read here.
+      /* verilator lint_off UNUSEDSIGNAL */
+      operation_t previous;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign previous = operation[stage-1];
+      assign load = valid[stage-1] & uses_b(previous.addend);
+      assign source = addend_b[stage-1];
+    end
+
+    mcc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      held <= source;
+    end
+
+    assign addend_b[stage] = held;
   end
 
   // Icarus cannot select a field of an array element, so the stages that
@@ -238,6 +279,29 @@ module mcc_lane (
 
   always_ff @(posedge lane_clk) begin
     a1_value <= reduced;
+  end
+
+  // Only an operation with x11 set uses the times 11 rows (21% of the
+  // workload's operations), so they load only for one, and the A1 adders
+  // keep their last inputs for the others.
+  // Only the x11 field is read here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  operation_t operation_m4;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       times11_load;
+  logic       times11_clk;
+
+  assign operation_m4 = operation[A1-1];
+  assign times11_load = valid[A1-1] & operation_m4.x11;
+
+  mcc_clock_gate u_times11_gate (
+    .clk         (clk),
+    .enable      (times11_load),
+    .test_enable (scan_en),
+    .gated_clk   (times11_clk)
+  );
+
+  always_ff @(posedge times11_clk) begin
     a1_times_sum <= x1 ^ x2 ^ x8;
     a1_times_carry <= ((x1 & x2) | (x1 & x8) | (x2 & x8)) << 1;
     a1_offset_low <= low_offset[reduced[30:27]];
@@ -309,6 +373,7 @@ module mcc_lane (
   logic [31:0] direct;
   logic [31:0] wrapped;
   logic        take_wrapped;
+  logic [30:0] result;
 
   assign addend = 32'(a2_use_acc ? accumulator : a2_base);
   assign wrap = a2_subtract ? 32'(MODULUS) : -32'(MODULUS);
@@ -331,9 +396,11 @@ module mcc_lane (
 
   assign take_wrapped = a2_subtract ? direct[31] : !wrapped[31];
 
+  assign result = take_wrapped ? wrapped[30:0] : direct[30:0];
+
   always_ff @(posedge lane_clk) begin
     if (valid[A2]) begin
-      accumulator <= take_wrapped ? wrapped[30:0] : direct[30:0];
+      accumulator <= result;
     end
   end
 
@@ -367,7 +434,29 @@ module mcc_lane (
     capture_index <= writeback_a2.tag[2:0];
   end
 
+  // The value leaves the lane in a register of its own, loaded only when it
+  // is written back or captured (a quarter of the workload's cycles), so the
+  // write data fan-out into every entry of the three copies holds otherwise.
+  // It loads on the same edge as wb_select and capture, with the same value
+  // as the accumulator.
+  logic        result_load;
+  logic        result_clk;
+  logic [30:0] result_value;
+
+  assign result_load = valid[A2] & (writeback_a2.wb | writeback_a2.tag[3]);
+
+  mcc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_value <= result;
+  end
+
   assign wb_tag = {capture, capture_index};
-  assign wb_data = accumulator;
+  assign wb_data = result_value;
 
 endmodule
