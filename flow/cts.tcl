@@ -320,49 +320,122 @@ proc branch_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Two passes, since a buffer's delay depends on its load and wire.
-set delay_master [[ord::get_db] findMaster $clock_root_buffer]
-set padded 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set means [dict map {gate pins} $branches {branch_mean $pins}]
-  if {!$pass} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+# PADDING
+# Run 14 padded 230 branches with 602 BUFx12, 4.43 mW of the 56.02 mW at TT on the workload (signoff's
+# power report), since each sat ahead of its gate and so toggled every cycle, and 381 of them were ahead
+# of register file entry gates that open only on a write to their entry. A branch is now padded with
+# HB1xp67 delay cells, each about 7% of a BUFx12's energy a transition. HB4xp67 ahead of a lane gate
+# gave 85 ps instead of 55 on trial, since its slow edge also slows the gate, so the larger delay
+# cells are not used. Behind a gate whose enable has the slack for it, the padding goes after the gate,
+# where it toggles only while the gate is open, with a BUFx4 as its last stage to drive the gate's
+# loads. That moves the gate's clock pin ahead of its registers by the padding, which the enable path
+# pays for, so it goes there only when the enable's setup slack exceeds $clock_pad_after_slack ps now.
+# Else it stays ahead of the gate, as it does ahead of the ungated registers' root.
+set pad_fine [[ord::get_db] findMaster $clock_pad_fine]
+set pad_driver [[ord::get_db] findMaster $clock_pad_driver]
+
+estimate_parasitics -placement
+set means [dict map {gate pins} $branches {branch_mean $pins}]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set enable_slacks [dict create]
+foreach cell [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  dict set enable_slacks [[sta::sta_to_db_inst $cell] getName] [get_property $enable slack_max]
+}
+set sides [dict create]
+dict for {gate mean} $means {
+  set side before
+  if {$gate ne "ungated"} {
+    set slack [dict get $enable_slacks [$gate getName]]
+    if {$slack ne "INF" && $slack > $clock_pad_after_slack} {
+      set side after
+    }
   }
-  set step [expr {$pass ? 20.0 : 25.0}]
-  dict for {gate mean} $means {
-    set count [expr {max(0, int(round(($target - $mean) / $step)))}]
-    if {$gate eq "ungated"} {
-      set cell $ungated_root
-      set pin [$cell findITerm A]
-    } else {
-      set cell $gate
+  dict set sides $gate $side
+}
+
+set padded 0
+# One pad cell into a branch: ahead of the gate's clock pin (or the ungated root's input), or between
+# the gate's output and the padding already behind it.
+proc add_pad {gate master} {
+  global block gate_names ungated_root sides padded
+  if {$gate eq "ungated"} {
+    set cell $ungated_root
+    set pin [$cell findITerm A]
+  } else {
+    set cell $gate
+    if {[dict get $sides $gate] eq "before"} {
       set pin [$cell findITerm [dict get $gate_names [$cell getName]]]
+    } else {
+      set pin [$cell findITerm GCLK]
     }
-    lassign [$cell getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set net [$pin getNet]
-      set buffer [odb::dbInst_create $block $delay_master clock_pad_$padded]
-      $buffer setSourceType TIMING
-      set pad_net [odb::dbNet_create $block clock_pad_net_$padded]
-      $pad_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $pad_net
-      $pin disconnect
-      $pin connect $pad_net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set pin [$buffer findITerm A]
-      incr padded
+  }
+  lassign [$cell getLocation] x y
+  set buffer [odb::dbInst_create $block $master clock_pad_$padded]
+  $buffer setSourceType TIMING
+  set pad_net [odb::dbNet_create $block clock_pad_net_$padded]
+  $pad_net setSigType CLOCK
+  set net [$pin getNet]
+  $pin disconnect
+  if {$gate ne "ungated" && [dict get $sides $gate] eq "after"} {
+    $pin connect $pad_net
+    [$buffer findITerm A] connect $pad_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    $pin connect $pad_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr padded
+}
+
+# The steps are the cells' delays at SS with a short wire. The first pass stops a step short of its
+# estimate and the later ones add the rest from the timing, so no branch ends more than half a step
+# past the target.
+set counts [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {$pass} {
+    estimate_parasitics -placement
+    set means [dict map {gate pins} $branches {branch_mean $pins}]
+  }
+  dict for {gate mean} $means {
+    set deficit [expr {$target - $mean}]
+    if {!$pass && $deficit > $clock_pad_fine_step && [dict get $sides $gate] eq "after"} {
+      add_pad $gate $pad_driver
+      dict incr counts driver
+      set deficit [expr {$deficit - $clock_pad_driver_step}]
     }
+    if {!$pass} {
+      set fine [expr {max(0, int(floor($deficit / $clock_pad_fine_step)) - 1)}]
+    } else {
+      set fine [expr {max(0, int(round($deficit / $clock_pad_fine_step)))}]
+    }
+    for {set index 0} {$index < $fine} {incr index} {
+      add_pad $gate $pad_fine
+    }
+    dict incr counts fine $fine
   }
   set latest [lindex [lsort -real -stride 2 -index 1 $means] end-1]
   if {$latest ne "ungated"} {
     set latest [$latest getName]
   }
-  puts [format "branch balance pass %d: %d branches, latest %s at %.1f ps, %d buffers" $pass [dict size $means] \
-    $latest [dict get $means [lindex [lsort -real -stride 2 -index 1 $means] end-1]] $padded]
+  puts [format "branch balance pass %d: %d branches, latest %s at %.1f ps, target %.1f ps, %d cells" $pass \
+    [dict size $means] $latest [dict get $means [lindex [lsort -real -stride 2 -index 1 $means] end-1]] $target $padded]
 }
+set after 0
+dict for {gate side} $sides {
+  if {$side eq "after"} {
+    incr after
+  }
+}
+estimate_parasitics -placement
+set means [dict map {gate pins} $branches {branch_mean $pins}]
+set low [tcl::mathfunc::min {*}[dict values $means]]
+set high [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "branch padding: %d branches after their gate, %d ahead; %s cells; branch means %.1f to %.1f ps" \
+  $after [expr {[dict size $sides] - $after}] $counts $low $high]
 
 # TRUNK RULE
 # The double-spacing rule stays on the nets ahead of the clock gates. The gated trees are short and

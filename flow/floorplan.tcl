@@ -38,4 +38,25 @@ foreach {cell pin} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
   repair_tie_fanout -separation 0 $lib/$cell/$pin
 }
 
+# REGISTER FILE THRESHOLD VOLTAGE
+# Synthesis maps for delay and takes SLVT cells into the copies, mostly fan-out buffers: in run 14 they
+# drew 6.2 mW of the copies' 9.4 mW at TT on the workload (signoff's power report), and an SLVT buffer
+# takes 15 to 20% more energy a transition than its LVT twin, while the regfile path group kept 213.8 ps
+# of setup slack at SS. The copies' cells start as LVT, and timing repair takes SLVT back where a path
+# needs it.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match {u_regfile/*} [$inst getName]]} continue
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin]} continue
+  set master [$db findMaster $twin]
+  if {$master eq "NULL"} {
+    error "[$inst getName]: $name has no LVT twin"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+puts "register file: $swapped SLVT cells to LVT"
+
 save_stage 2_1_floorplan

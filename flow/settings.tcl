@@ -51,6 +51,12 @@ set clock_gate_sinks 64                ;# registers on one clock gate at most
 set clock_leaf_offset 5.0              ;# um, from a leaf buffer to its registers' centre at most
 set clock_stray_distance 30.0          ;# um, from a leaf buffer to a register before it looks for a nearer leaf
 set hold_margin 10                     ;# ps, for flat timing at the top
+# Branch padding: a delay cell, and a driver where the padding goes behind a gate (steps at SS)
+set clock_pad_fine HB1xp67_ASAP7_75t_L
+set clock_pad_fine_step 20.0
+set clock_pad_driver BUFx4_ASAP7_75t_L
+set clock_pad_driver_step 25.0
+set clock_pad_after_slack 150.0        ;# ps of enable setup slack before the padding may go behind a gate
 
 # ROUTING
 set signal_layers M2-M7
