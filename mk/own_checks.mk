@@ -52,4 +52,20 @@ clock-tree:
 
 own-checks: scan-shift slvt-share regfile-slack clock-tree
 
-.PHONY: scan-shift slvt-share regfile-slack clock-tree own-checks
+# POWER BREAKDOWN
+# Reads signoff's power report, so it runs after make signoff and stays out of own-checks, which make
+# signoff starts beside the signoff command. The bad case is laid out as a signoff folder in build/own,
+# since every folder in tests/cases is taken for a testbench case.
+POWER_FOLDER ?= build/signoff/jambolan_mcc
+POWER_CASE := $(OWN)/power_breakdown_bad_line
+
+power-breakdown:
+	@mkdir -p $(POWER_CASE)/power $(POWER_CASE)/activity
+	@cp tests/cases/power_breakdown_bad_line.tsv $(POWER_CASE)/power/instances.tsv
+	@cp tests/cases/power_breakdown_bad_line.json $(POWER_CASE)/report.json
+	@cp tests/cases/power_breakdown_bad_line.tcl $(POWER_CASE)/activity/activity.tcl
+	$(call expect_failure,power-breakdown-bad,tools/power_breakdown.py $(POWER_CASE),instances.tsv:[0-9]*: 4 fields)
+	@rm -f $(OWN)/power_breakdown.rst
+	tools/power_breakdown.py $(POWER_FOLDER) --output $(OWN)/power_breakdown.rst
+
+.PHONY: scan-shift slvt-share regfile-slack clock-tree own-checks power-breakdown
