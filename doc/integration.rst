@@ -74,6 +74,13 @@ Placement rules for the parent:
 - The west pins are reached from the west, so a slice's west edge cannot abut another slice's east edge. The parent leaves a routing channel west of each slice for its 20 west pins. The east edge has no pins and can abut a neighbour that leaves it free.
 - The north and south pins are reached straight from outside the outline. The trace generator and staging buffer pins should line up with the pin ranges above to keep the stream wires short, because the south budgets leave the staging buffer 469 ps.
 
+The north and south groups are dense: 130 record pins in 12.4 um, 132 load and sweep pins in 12.6 um and 66 product pins in 6.2 um. The kit's M5 pitch is 0.048 um and each pin's centre lies on an M5 track, so the pins take every second track and leave one free track between neighbours. The parent reaches them as follows:
+
+- Each pin is entered on M5 from outside the die edge, on the pin's own track, with a wire of the minimum width (0.024 um). The abstract obstructs M1 to M8 up to the edge, so the wire may not be widened, jogged or given a via inside the outline, and the last 0.084 um of the route is the pin shape itself.
+- A change of layer takes place outside the outline. Turned onto M6 (horizontal, 0.064 um pitch), a whole group needs one M6 track a wire, which is 8.3 um of height for the record group, so a channel of that depth is left between the edge and the parent's next obstruction. A group that runs straight on M5 to partner pins on the same x range needs no channel.
+- The parent's grid leaves M5 and M6 free in front of the pin ranges. An M5 strap there would take pin tracks, and M6 straps would block the turn.
+- The free track between two pins can carry a parent wire on M5, at the kit's spacing from both pins, but only outside the outline.
+
 Clock
 -----
 
