@@ -6,7 +6,7 @@ Jambolan-MCC is the memory-consistency checker slice of the prover accelerator, 
 Units
 -----
 
-The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports. The cell counts below are those of the release netlist, which synthesis has given since run 7 (68,466 cells with the macros, 14,688 um2), each with its submodules. The first synthesis at three lanes gave 60,389 cells with the macros (13,200 um2), of which 19,363 were the single six-port register file. Run 5, with one copy per lane, gave 69,275 (9,397 cells a copy). The read address registers in the copies and the write selects sent decoded (run 7) brought each copy to 8,849.
+The level is flat, with top module ``jambolan_mcc``. ``LANES`` (3 or 4) sets the number of multiplier lanes. The register file always has 2·LANES read and LANES write ports. The cell counts below are those of release 1.3's netlist (run 15: 68,050 cells with the macros, 14,784 um2), each with its submodules. Synthesis gave 68,466 cells from run 7 to run 14. The first synthesis at three lanes gave 60,389 cells with the macros (13,200 um2), of which 19,363 were the single six-port register file. Run 5, with one copy per lane, gave 69,275 (9,397 cells a copy). The read address registers in the copies and the write selects sent decoded (run 7) brought each copy to 8,849.
 
 The planned size is therefore about 69,000 cells, not the 52,000 first estimated. The difference is the register file: one copy per lane costs about 26,500 cells against 19,000 for the single six-port file, and the lanes came out near 9,900 cells each against the 8,000 estimated. The single file could not be routed in the strip (see Register file), so the copies stay. A fourth lane adds one lane, a fourth register file copy and a fourth write port on every copy, about 20,000 cells, so three lanes come nearer the planned 52,000 and ``LANES`` is set to 3.
 
@@ -22,11 +22,11 @@ mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, re
                  multiplexer and read register                                          8 macros
 mcc_stream       load stream input and header match, sweep and product output           3,471
                  buffers at the pins, product capture and status
-mcc_lane         Montgomery multiply-accumulate lane, eight stages                      9,911 to
-                                                                                        9,915 each
-mcc_regfile      48 x 31 bits, 2·LANES read, LANES write ports, one copy per lane       26,547
-                 (8,849 cells a copy)
-mcc_sequencer    modulo-scheduled issue from static tables, staging registers           2,816
+mcc_lane         Montgomery multiply-accumulate lane, eight stages                      9,725 to
+                                                                                        9,727 each
+mcc_regfile      48 x 31 bits, 2·LANES read, LANES write ports, one copy per lane       26,691
+                 (8,897 cells a copy)
+mcc_sequencer    modulo-scheduled issue from static tables, staging registers           2,817
 mcc_clock_gate   wrapper around the kit's ICG cell                                       1 cell
 mcc_sync         two-stage synchronizer                                                  2 flops
 mcc_sram         one bank, ``fakeram_256x64`` behind its own clock gate                  macro
@@ -96,9 +96,9 @@ W      the write-back value register drives the lane's write port
 
 An operation issued in cycle c is in W in cycle c + 7, and the entry's flops take the result at the end of that cycle. Any port reads the new value in cycle c + 8, so no bypass multiplexer is needed and operand read to write-back is exactly 8 cycles. The accumulator loop is inside A2, so a chain of four operations issues in four consecutive cycles on one lane. An entry read as addend uses the lane's second read port, so it is only allowed when operand B comes from the staging registers.
 
-Most stage registers load on every cycle of the lane's clock, and its gate is open while any operation is in flight, which was 99.7% of the workload's cycles in run 14. Three groups of registers load only when an operation uses them, each behind a clock gate of its own on ``clk``. In run 14 the lanes drew 18.0 mW and the write data fan-out into the copies 3.1 mW of the 56.02 mW at TT on the workload.
+Most stage registers load on every cycle of the lane's clock, and its gate is open while any operation is in flight, which was 99.7% of the workload's cycles in run 14. Three groups of registers load only when an operation uses them, behind clock gates of their own on ``clk`` (seven a lane: one for each ``addend_b`` stage, one for the x11 rows, one for the write-back value). In run 14 the lanes drew 18.0 mW and the write data fan-out into the copies 3.1 mW of the 56.02 mW at TT on the workload.
 
-- The five stages of ``addend_b`` load only for an operation whose addend is an entry (codes 2 and 3), which is 16 of the PAIR table's 116 operations. Otherwise each stage holds its last value. ``a2_base`` passes that value on, and A2 ignores it because the addend is then zero or the accumulator.
+- The five stages of ``addend_b`` load only for an operation whose addend is port B (code 2), which is 16 of the PAIR table's 116 operations. Otherwise each stage holds its last value. ``a2_base`` passes that value on, and A2 ignores it because the addend is then zero or the accumulator.
 - The x11 rows into A1 (``a1_times_sum``, ``a1_times_carry``, ``a1_offset_low`` and ``a1_offset_high``) load only for an operation with x11 set, which is 24 of the 116. The two A1 adders then keep their inputs, and A1 takes ``a1_value`` for every other operation.
 - The write-back value (``result_value``) takes the A2 result on the edge on which the accumulator takes it, but only when the operation writes back or is captured (25% of the workload's cycles). The 31 data bits into every entry of the three copies therefore hold between write-backs. It loads on the same edge as ``wb_select`` and the capture flag, with the value that the accumulator takes, so the copies and the product engine see what they saw from the accumulator before.
 
@@ -274,14 +274,14 @@ Clocks and constraints
 
 One clock, ``clk``, enters on the west edge. The tree runs east along the strip on M5 to M7, with a double-spacing rule on the trunk ahead of the clock gates. It was first planned for about 300 ps of insertion and 30 ps of skew at the slow corner. Left to itself, the tree builder put the 168 clock gates on one tree and the ungated registers on another, and padded the ungated tree with ten delay buffers (249 ps) to meet the three lane gates, each of which clocked 865 registers through five levels of its own (run 6: 461 to 593 ps at SS before routing, 132 ps of skew). The clock tree stage therefore works in six steps:
 
-- every clock gate with more than 64 registers is cloned, and each clone takes one compact group of them (10 gates, 62 clones), so that no gated branch is much deeper than a register file entry's
+- every clock gate with more than 64 registers is cloned, and each clone takes one compact group of them (13 gates and 65 clones in run 15), so that no gated branch is much deeper than a register file entry's
 - the builder builds the tree, and its delay buffers are taken out again
 - each bank clock pin, the only load of its bank's gate, gets a buffer beside it
-- a register more than 30 um from its leaf buffer moves to the nearest leaf under the same clock gate (or the same ungated root), if that leaf is less than half as far (12 registers in run 14; on run 7's placement 13, among them a sweep output register 86 um from its leaf)
-- a leaf buffer more than 5 um from the centre of its registers moves there (187 leaves in run 14; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
+- a register more than 30 um from its leaf buffer moves to the nearest leaf under the same clock gate (or the same ungated root), if that leaf is less than half as far (10 registers in run 15; on run 7's placement 13, among them a sweep output register 86 um from its leaf)
+- a leaf buffer more than 5 um from the centre of its registers moves there (185 leaves in run 15; in run 7 one leaf of the bank read registers sat two banks away from them, and their clock pins saw 93 ps of slew at TT)
 - each branch (one gate's registers, or the ungated registers) is padded with HB1xp67 delay cells, by measured timing, up to the latest branch's mean arrival: behind the gate, with a BUFx4 as the last stage, where the gate's enable has more than 150 ps of setup slack, and ahead of the gate or the ungated root otherwise
 
-Padding behind a gate toggles only while the gate is open. Release 1.2 padded with 602 BUFx12 ahead of the gates, which drew 4.43 mW at TT on the workload, and 381 of them stood ahead of register file entry gates that open only on a write to their entry. A padded gate's clock pin then arrives ahead of its registers by the padding, which the enable path pays for, hence the slack condition. HB4xp67 was tried as a coarser step and gave about 85 ps ahead of a lane gate instead of 55 ps, since its slow edge slows the gate too, so only the small cell is used. On run 14's placement the stage put 198 of 231 branches' padding behind the gate and ended with branch means of 500.9 to 520.5 ps at SS.
+Padding behind a gate toggles only while the gate is open. Release 1.2 padded with 602 BUFx12 ahead of the gates, which drew 4.43 mW at TT on the workload, and 381 of them stood ahead of register file entry gates that open only on a write to their entry. A padded gate's clock pin then arrives ahead of its registers by the padding, which the enable path pays for, hence the slack condition. HB4xp67 was tried as a coarser step and gave about 85 ps ahead of a lane gate instead of 55 ps, since its slow edge slows the gate too, so only the small cell is used. On run 14's placement the stage put 198 of 231 branches' padding behind the gate and ended with branch means of 500.9 to 520.5 ps at SS. In run 15 it put 211 of 255 branches' padding behind the gate, with 210 BUFx4 and 458 HB1xp67 in all, and the branch means ended at 498.3 to 533.5 ps. The latest is a lane 2 clone 25.6 ps past the target, because an HB1xp67 ahead of a gate gives more than its 20 ps step, since it also slows the gate.
 
 A balanced tree makes every register wait for the latest gated branch, and at SS the port driver, the port net's buffer, the root buffer, seven to ten buffer levels along the strip, a gate and two local levels already add up to about 500 ps (run 7: 445 to 524 ps after routing, mean 484.5 ps). The 300 ps first planned is therefore out of reach with this structure, and the plan is now a mean insertion of at most 550 ps at SS. Every port register must arrive within 30 ps of the mean arrival at all registers, since the port budgets count from that mean (signoff allows 5% of the period, 46.9 ps). The parent balances its tree against the mean insertion that the timing models give at each corner, not against the 550 ps cap. Across all registers the plan is now 100 ps: the spread left lies between the builder's leaf clusters, and its tails are the read address registers of copies 1 and 2, whose leaves hang 150 um east of their level's buffer and arrive about 40 ps after the rest, and the bank read registers nearest the gate, about 25 ps before it (trial on run 7's placement: 482 to 572 ps before routing). The own clock check holds these three figures at SS, and the skew and the port registers' offset at FF. The tree stage balances on placement parasitics, which read long tree nets short: in run 9 it estimated the latest port register 17.3 ps after the mean, and extraction found 30.7 ps. The ECO stage therefore reads each leaf's arrival on the extracted parasitics and sizes up the buffer that drives any leaf more than 25 ps after the mean, from BUFx12 to BUFx16f (7 ps earlier on run 9's database for the stream unit's leaves), and puts one delay buffer ahead of any leaf more than 25 ps before it (about 22 ps later: run 10's leaves nearest the ungated root, at x = 200 to 220 um, came 41.4 ps early). The port budgets' reference is the register nearest that mean at every corner loaded, found from the timing that the session holds when it reads the SDC; the ECO stage reads the extracted parasitics first, so that it takes the register that sign-off takes (run 9's ECO read the SDC without them, took a register 14 ps late at FF, and left 0.6 ps of hold at ``rec_data[52]`` that it saw as 14.4 ps). Most of the skew lies between the branches of different gates, which is why the scan chains are ordered by clock leaf.
 
@@ -308,7 +308,8 @@ read address issue     about 600 logic     schedule lookup and remap to the copi
 register file write    about 100 logic     select and data registers to the entries'
                        and 250 wire        clock gates and inputs in every copy, up to
                                            260 um, with the gates clocked about 115 ps
-                                           ahead of the flops
+                                           ahead of the flops, more by the padding
+                                           behind the gate
 SRAM read              240 + 150 wire      clock to output (derated) and the bank mux
 =====================  ==================  =======================================
 
@@ -324,4 +325,4 @@ The standard-cell rows have M1 and M2 rails. Over the rows the grid straps are o
 Scan
 ----
 
-Every flop becomes an ``SDFH`` scan flop after synthesis. The flops are stitched by location into 8 chains of 1,195 to 1,197 flops between ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` as the shift enable. No chain starts or ends on a synchronizer's first stage. Once the clock tree is built, each chain is reordered so that flops on one clock leaf net are neighbours, and a shift hop crosses the skew between two branches only where the chain moves to the next leaf. The chain keeps its flops, and the first stage of a synchronizer stays directly in front of its second stage. In test mode the reset synchronizer is bypassed and every clock gate is forced open by ``scan_en``. The 4 handshake flops are never behind a clock gate, so that the port reset clears them on the edge it is sampled.
+Every flop becomes an ``SDFH`` scan flop after synthesis. The flops are stitched by location into 8 chains of 1,207 to 1,209 flops between ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` as the shift enable. No chain starts or ends on a synchronizer's first stage. Once the clock tree is built, each chain is reordered so that flops on one clock leaf net are neighbours, and a shift hop crosses the skew between two branches only where the chain moves to the next leaf. The chain keeps its flops, and the first stage of a synchronizer stays directly in front of its second stage. In test mode the reset synchronizer is bypassed and every clock gate is forced open by ``scan_en``. The 4 handshake flops are never behind a clock gate, so that the port reset clears them on the edge it is sampled.
