@@ -47,7 +47,9 @@ $(eval $(call stage,6_final,$(FLOW)/5_2_route.odb,finish))
 # ECO ROUNDS
 # Each round is a session of its own, since extraction drops the router's patches from the database.
 # There are two rounds, as eco_rounds in flow/settings.tcl says, and then the hold pass, which repairs
-# only hold and writes the database that is handed off.
+# only hold and writes the database that is handed off. The electrical pass then repairs any net that
+# the last reroutes took past its slew or load limit, with hold after it, and writes that database
+# again. A failed pass removes the database, so that make does not take the hold pass's for the final.
 $(FLOW)/7_eco_1.odb: $(FLOW)/6_final.odb flow/eco.tcl flow/eco_clock.tcl $(STAGE_INPUTS)
 	mkdir -p $(FLOW)/logs
 	set -o pipefail; ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco_1.log
@@ -56,9 +58,10 @@ $(FLOW)/7_eco_2.odb: $(FLOW)/7_eco_1.odb flow/eco.tcl flow/eco_clock.tcl $(STAGE
 	mkdir -p $(FLOW)/logs
 	set -o pipefail; ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco_2.log
 
-$(FLOW)/7_eco.odb: $(FLOW)/7_eco_2.odb flow/eco.tcl $(STAGE_INPUTS)
+$(FLOW)/7_eco.odb: $(FLOW)/7_eco_2.odb flow/eco.tcl flow/eco_electrical.tcl $(STAGE_INPUTS)
 	mkdir -p $(FLOW)/logs
-	set -o pipefail; ECO_ROUND=hold $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco.log
+	set -o pipefail; ECO_ROUND=hold $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco.log || { rm -f $@; exit 1; }
+	set -o pipefail; $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(FLOW)/logs/7_electrical.log || { rm -f $@; exit 1; }
 
 # GDS
 # The KLayout technology finds its LEFs relative to the DEF, so it is written next to it.
