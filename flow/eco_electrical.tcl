@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 # ELECTRICAL PASS
 # Run after the hold pass, on its database and extracted parasitics, and written over them. The rounds
 # repair slew and load 5% under their limits, but the reroutes after them can take a net past the limit
-# again: in run 15 the scan enable net of lane 1's gate clones, one BUFx24 with 372 loads, read 331 ps
+# again: in run 15 the scan enable net of lane 1's gate clones, one BUFx24 with 69 loads, read 331 ps
 # at the gates' SE pins against 320 ps, and pair_held[33] 321 ps, after the second round had left them
 # under 304 ps. This pass repairs only the nets over their limits, then hold in both modes as the hold
 # pass does, and reroutes only the nets of the cells that it adds, resizes or moves. With nothing over
