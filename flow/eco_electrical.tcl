@@ -40,6 +40,50 @@ if {$over} {
   remove_fillers
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -start_incremental
+
+  # REPEATERS
+  # The resizer times new and changed nets on estimates, which read the scan enable net above at 260 ps
+  # after global routing and 85 ps after placement, against 340 ps extracted at FF, so repair_design
+  # leaves it alone. Each net that the extracted timing finds over a limit therefore gets a repeater
+  # on the extracted figures: a BUFx12 halfway from the driver to the centre of the farther half of
+  # the net's loads, which it then drives.
+  set repeaters 0
+  set nets [dict create]
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violations] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "electrical pass: no single pin $pin_name"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "electrical pass: net $name has no single driver"
+    }
+    set driver_term [sta::sta_to_db_pin $driver]
+    lassign [$driver_term getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $load]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+    set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins [lmap load $far {lindex $load 3}] \
+      -location [list $x $y] -buffer_name electrical_repeater_$repeaters -net_name electrical_net_$repeaters
+    puts [format "electrical pass: repeater %d on %s at (%.1f, %.1f) um for %d of %d loads" $repeaters $name $x $y \
+      [llength $far] [llength $loads]]
+    incr repeaters
+  }
+
+  # RESIZER
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $hold_margin
   read_sdc constraints/shift.sdc
