@@ -315,7 +315,7 @@ SRAM read              240 + 150 wire      clock to output (derated) and the ban
 
 The register file's read and write-back paths form their own path group (``regfile``), with no multicycle or false path, and its worst slack is reported at every stage. The group holds every path from and to the copies' registers (the read address registers and the entries) and every path to the entries' clock gates' enables, which is the tightest write check. The issue paths from the sequencer to the read address registers are therefore in the group too. ``rst_n`` has no port budget because it is asynchronous at the pin. It is bounded by a maximum delay to the synchronizer's first stage and has no hold check. LVT cells come first and SLVT cells are allowed on at most 35% of the cells. The register file copies' cells are set to LVT after synthesis, and timing repair takes SLVT back only where a path needs it. In run 14 the copies' SLVT cells, mostly synthesis fan-out buffers, drew 6.2 mW of the copies' 9.4 mW at TT, an SLVT buffer takes 15 to 20% more energy a transition than its LVT twin, and the ``regfile`` group had 213.8 ps of setup slack at SS.
 
-Hold is repaired with a margin of 10 ps, for the flat timing of the parent, at both corners in each mode, on the extracted parasitics of the routed database. The ECO stage runs two repair rounds (clock leaves, slew and load, setup, hold) and then a hold-only pass, each in a session of its own, and each reroutes only the nets of the cells that it adds, resizes or moves. A round's repairs read new nets on estimates and its reroute comes after them, so the last step must repair hold alone and change as few nets as it can: in run 11 the last round's reroute moved an inverter ahead of ``u_decoder/cfg_coef[8]`` from +26.8 ps to -8.3 ps of hold at FF, after that round's hold repair had run.
+Hold is repaired with a margin of 10 ps, for the flat timing of the parent, at both corners in each mode, on the extracted parasitics of the routed database. The ECO stage runs two repair rounds (clock leaves, slew and load, setup, hold) and then a hold-only pass, each in a session of its own, and each reroutes only the nets of the cells that it adds, resizes or moves. A round's repairs read new nets on estimates and its reroute comes after them, so the last step must repair hold alone and change as few nets as it can: in run 11 the last round's reroute moved an inverter ahead of ``u_decoder/cfg_coef[8]`` from +26.8 ps to -8.3 ps of hold at FF, after that round's hold repair had run. An electrical pass follows the hold pass. In run 15 the scan enable net of lane 1's gate clones, a BUFx24 with 69 loads, read 331 ps at their SE pins against 320 ps after the hold pass, and sign-off failed on it. The resizer times changed nets on estimates, which read that net at 260 ps after global routing and 85 ps after placement, so its slew repair in the rounds never saw it. The pass therefore puts a repeater on each net that the extracted timing finds over a slew or load limit, halfway from the driver to the centre of the farther half of the net's loads, runs the resizer's own slew and load repair and then hold in both modes, reroutes only what it changes, extracts again and stops the flow if any pin is still over a limit.
 
 Power grid
 ----------
