@@ -29,7 +29,7 @@ UNITS = (
     (r"u_decoder/", "decoder"),
     (r"u_access/", "access"),
     (r"u_reset/", "reset"),
-    (r"(?:input|output|hold|wire|load_slew|clone)\d+$|_\d+__\d+$", "top level"),
+    (r"(?:input|output|hold|wire|load_slew|clone)\d+$|_\d+__\d+$|electrical_repeater_\d+$", "top level"),
     (None, "clock trunk"),
     (r"(?:FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+$", "physical cells"),
 )
@@ -264,6 +264,16 @@ def main():
         twins = [other for other in samples if samples[other] and other != cell
                  and other.rsplit("_", 1)[0] == cell.rsplit("_", 1)[0]]
         if not twins:
+            # Else the nearest size of the same flavour (SDFHx1 for SDFHx2, say).
+            family = re.match(r"(\w+?)x(\d+)_(.*)$", cell)
+            sizes = []
+            for other in samples:
+                match = re.match(r"(\w+?)x(\d+)_(.*)$", other)
+                if samples[other] and family and match and match.group(1) == family.group(1) \
+                        and match.group(3) == family.group(3):
+                    sizes.append((abs(int(match.group(2)) - int(family.group(2))), other))
+            twins = [other for distance, other in sorted(sizes)]
+        if not twins:
             fail(f"{paths['instances']}: no {cell} or twin with a quiet output and a free-running clock")
         energy[cell] = statistics.median(samples[twins[0]])
         borrowed.append(f"{cell} from {twins[0]}")
@@ -307,7 +317,7 @@ def main():
                f"times its own clock pin density, up to its internal power. The flops column holds the rest. "
                f"Macros include the {SRAM_FIXED_MW} mW that signoff adds for each SRAM.")
     if borrowed:
-        caption += f" Energy taken from the other flavour: {', '.join(borrowed)}."
+        caption += f" Energy taken from another flop cell: {', '.join(borrowed)}."
     labels = KINDS + tuple(f"{voltage} leakage" for voltage in LEAKAGE)
     output = [table(caption, ("unit", "cells") + labels + ("total",), rows)]
 
