@@ -185,3 +185,38 @@ RC-16  Six rows of cuts were derived at 0.114 um, where      low       The array
 =====  ====================================================  ========  ==========================================  ==========================================
 
 The review also worked, and found to hold with margin or as risks that the timing checks cover: the inside port budgets with 5% OCV on a 550 ps tree (south keeps about 367 ps at signoff's limits), a register-to-register path across the full 100 ps of skew (the read address issue path would miss by about 11 ps if its launch were the earliest register and its capture the latest, while in the tree it is the other way round), hold across 100 ps on shift hops and flop-to-flop paths, which the flow repairs and signoff checks at SS and FF, the entries' clock gates about 115 ps ahead of their flops (about 290 ps of margin at the enable), and the drop through six-row arrays at a bank's 2.4 mA (under 1 mV). It noted that the trial's tails left about 30 ps under the insertion cap and 10 ps under the skew cap before routing.
+
+Power recovery
+--------------
+
+Release 1.2's power report put 4.63 mW in the clock tree's branch padding, 3.12 mW in the buffers that fan the lanes' write data out to the copies, and loads on every lane cycle into registers that most operations never read. The plan was changed so that three register groups of each lane load only for an operation that uses them, each behind its own clock gate, the branch padding became HB1xp67 delay cells, behind the gate where its enable has the slack, and the register file copies start as LVT. The changed plan and lane RTL were reviewed in the same way, with the requirements, the plan and the interface note alone.
+
+=====  ====================================================  ========  ==========================================  ==========================================
+id     failing case                                          severity  fix                                         covered by
+=====  ====================================================  ========  ==========================================  ==========================================
+RC-17  The 150 ps rule for padding behind a gate is not      medium    None in this release. The slack is read     The tree stage's repair and report in run
+       tied to the padding. The slack is read before any               before padding, at the tree stage, and the  15: setup +9.7 ps after it, the
+       branch is padded, and an enable launched from                   stage's setup repair then runs on the       ``regfile`` group at +150.3 ps.
+       registers behind the same gate, or an entry gate's              padded tree. The write budget row now       Sign-off setup and the ``regfile`` group
+       enable from a padded lane, loses that padding.                  counts the padding. Padding behind the      in run 17 (+18.0 ps and +100.3 ps
+       With LVT copies and six HB1xp67 and a BUFx4 behind              lane gate clones saves nothing, since they  at SS). A bound of slack less padding is
+       an entry gate, the enable could end near -10 ps.                are open 99.9% of the cycles, and costs a   listed as open.
+                                                                       BUFx4 a clone.
+RC-18  No port shows the new enables, so a mutant that       medium    None in this release: the testbench is      signoff's mutant draw on the changed RTL:
+       loads a held group on more cycles (``result_load``              locked, so no assertion on the hold rules   30 of 30 and 20 of 20 caught, one more
+       as ``valid[A2]`` or 1, ``uses_b`` as ``code != 0``,             could be added to it. Such mutants change   in the new enables set aside as changing
+       ``times11_load`` without a term) passes every test.             no output, and signoff sets them aside.     only unused reads. Run 15's activity: the
+                                                                                                                   result gate of lane 0 opened on 25% of
+                                                                                                                   the edges, as ``wb_en``, its x11 gate on
+                                                                                                                   20% and each ``addend_b`` gate on 5%.
+RC-19  Each ``addend_b`` stage is on a gate of its own,      low       None: one gate for all five stages would    Sign-off hold at FF in run 17
+       so 372 flop-to-flop paths now cross between gated               be open whenever any stage takes a port B   (+9.8 ps) and the hold buffers of the
+       branches and need hold buffers at FF.                           operation, about five times as often.       tree stage (2,532, against 2,028 in
+                                                                       Hold is repaired like any other path.       run 14).
+RC-20  The clone count, chain lengths and gate count were    low       Restated from run 15: 13 gates and 65       Run 15's tree stage and stitch logs; the
+       stale, and the plan named addend code 3, which the              clones, chains of 1,207 to 1,209 flops,     floorplan check's chain spread.
+       interface does not define.                                      seven gates a lane. The plan names port B
+                                                                       (code 2) alone.
+=====  ====================================================  ========  ==========================================  ==========================================
+
+The review also worked, and found sound: the stage alignment of every held register against its enable, a capture that is not a write-back, a write-back and a capture of one operation, an x11 operation right after a bubble, a reset in the middle of a chain (the write in flight lands once, with the value the accumulator would have given), all-ones, random and unknown starts in gate-level simulation, the lane gate's own enable, scan shift through the seven new gates a lane, the padding's delay at FF, and the hold and SLVT share with LVT copies.

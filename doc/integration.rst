@@ -3,7 +3,7 @@ Jambolan-MCC integration notes
 
 Jambolan-MCC is an ASAP7 hard macro of 460.782 x 65.340 um that checks the memory consistency of one page stream. The accelerator places 32 of them, one per stream, each in a strip between its trace generator (north) and its page-staging buffer (south). One clock, ``clk``, runs the block at 938 ps. This note is for the engineer who places and connects the slices. What the ports do is specified in the interface note, and the block's own floorplan and clocking in the plan.
 
-Figures below are from release 1.2, built from an empty build folder and checked by run 14. ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left). Release 1.2 has the layout of release 1.1 and adds the early timing models.
+Figures below are from release 1.3, whose database run 15 built from an empty build folder and run 17 finished from the hold pass on (see the README). ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left). Release 1.3 lowers the workload power from 56.0 to 45.2 mW, with the ports, budgets and outline of release 1.2.
 
 Views
 -----
@@ -46,22 +46,22 @@ Every signal pin is a minimum pin at the die edge, 0.024 um wide and 0.084 um de
 ==========  =====  =====  ======================  ===============================
 pins        edge   layer  first pin (um)          last pin (um)
 ==========  =====  =====  ======================  ===============================
-rec_valid   north  M5     x = 179.676
-rec_ready   north  M5     x = 179.772
+rec_valid   north  M5     x = 179.676             
+rec_ready   north  M5     x = 179.772             
 rec_data    north  M5     [0] at x = 179.868      [127] at x = 192.060
-pld_valid   south  M5     x = 173.916
-pld_ready   south  M5     x = 174.012
+pld_valid   south  M5     x = 173.916             
+pld_ready   south  M5     x = 174.012             
 pld_data    south  M5     [0] at x = 174.108      [63] at x = 180.156
-swp_valid   south  M5     x = 180.252
-swp_ready   south  M5     x = 180.348
+swp_valid   south  M5     x = 180.252             
+swp_ready   south  M5     x = 180.348             
 swp_data    south  M5     [0] at x = 180.444      [63] at x = 186.492
-prd_valid   south  M5     x = 228.636
-prd_ready   south  M5     x = 228.732
-prd_data    south  M5     [0] at x = 228.828      [63] at x = 234.876
-clk         west   M4     y = 45.948
-rst_n       west   M4     y = 46.044
-scan_en     west   M4     y = 46.140
-test_mode   west   M4     y = 46.236
+prd_valid   south  M5     x = 228.732             
+prd_ready   south  M5     x = 228.828             
+prd_data    south  M5     [0] at x = 228.924      [63] at x = 234.972
+clk         west   M4     y = 45.948              
+rst_n       west   M4     y = 46.044              
+scan_en     west   M4     y = 46.140              
+test_mode   west   M4     y = 46.236              
 scan_in     west   M4     [0] at y = 46.332       [7] at y = 47.004
 scan_out    west   M4     [0] at y = 47.100       [7] at y = 47.772
 ==========  =====  =====  ======================  ===============================
@@ -89,19 +89,19 @@ Clock
 ===========================  ====================  ====================
 insertion, rising edge       SS                    FF
 ===========================  ====================  ====================
-earliest register            395.7 ps              252.2 ps
-latest register              459.2 ps              292.5 ps
-clk pin capacitance          20.0 fF               20.4 fF
+earliest register            396.2 ps              245.5 ps
+latest register              472.3 ps              302.8 ps
+clk pin capacitance          17.0 fF               17.5 fF
 ===========================  ====================  ====================
 
-These figures are without derates. With the sign-off derates of 5% the own clock check read 460.2 to 512.1 ps at SS (482.6 ps on average, 51.9 ps of skew) and 284.4 to 318.7 ps at FF (298.7 ps on average, 34.4 ps of skew). The port registers lie within 20.8 ps of that mean at SS and 17.2 ps at FF. The block carries that spread inside its own port timing, so the parent balances against the mean insertion and not against the earliest or latest register.
+These figures are without derates. With the sign-off derates of 5% the own clock check read 462.8 to 523.1 ps at SS (487.4 ps on average, 60.3 ps of skew) and 277.2 to 328.3 ps at FF (298.4 ps on average, 51.1 ps of skew). The port registers lie within 18.7 ps of that mean at SS and 19.1 ps at FF. The block carries that spread inside its own port timing, so the parent balances against the mean insertion and not against the earliest or latest register.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The parent's tree must therefore deliver the block's clock pin earlier than the registers of the trace generator and the staging buffer by the block's mean insertion, so that the block's registers and its partners' registers see the same edge. The input hold requirements in the models (270 to 331 ps after the pin's edge at SS, the worst of each group in the table under Port budgets) show why: a partner register clocked together with the block's pin launches its data well inside that window, and the input fails hold.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The parent's tree must therefore deliver the block's clock pin earlier than the registers of the trace generator and the staging buffer by the block's mean insertion, so that the block's registers and its partners' registers see the same edge. The input hold requirements in the models (309 to 350 ps after the pin's edge at SS, the worst of each group in the table under Port budgets) show why: a partner register clocked together with the block's pin launches its data well inside that window, and the input fails hold.
 
 Reset
 -----
 
-``rst_n`` is active low and asynchronous at the pin. It passes a two-stage synchronizer inside the block, so the parent can drive it from any source without a timing relation to ``clk``. The models carry a setup arc on ``rst_n`` (254 ps at SS, 162 ps at FF) only because the flow bounds the pin to the synchronizer at one period, and the parent can declare the pin asynchronous instead. In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge, so the tester drives it in step with ``clk``.
+``rst_n`` is active low and asynchronous at the pin. It passes a two-stage synchronizer inside the block, so the parent can drive it from any source without a timing relation to ``clk``. The models carry a setup arc on ``rst_n`` (281 ps at SS, 205 ps at FF) only because the flow bounds the pin to the synchronizer at one period, and the parent can declare the pin asynchronous instead. In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge, so the tester drives it in step with ``clk``.
 
 The minimum reset is 8 cycles of a running ``clk``: ``rst_n`` must be sampled low on 8 consecutive rising edges. With e1 the first edge at which ``rst_n`` is sampled low and r1 the first at which it is sampled high again:
 
@@ -125,33 +125,33 @@ scan_*, test_mode      scan controller     188             722            functi
 (shift mode)           tester              2,000           7,972          10 ns period
 =====================  ==================  ==============  =============  =============================
 
-The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.3 ns at SS (setup arcs of 3,226 ps at SS and 2,492 ps at FF), which the shift period allows.
+The parent meets the outside share, the block the inside share. External drivers are taken as ``BUFx4_ASAP7_75t_L``, and loads as 10 fF on the north edge and the scan outputs and 15 fF on the south edge. ``scan_en`` and ``test_mode`` must be static in functional operation: their fan-out trees need 3.3 ns at SS (setup arcs of 3,202 ps at SS and 2,494 ps at FF), which the shift period allows.
 
-The models give the block's side relative to the edge at its clock pin. In release 1.2:
+The models give the block's side relative to the edge at its clock pin. In release 1.3:
 
 ======================  =============================  =============================
 pins                    SS: setup, hold, clk to out    FF: setup, hold, clk to out
 ======================  =============================  =============================
-rec_valid               -138, 316                      -117, 213
-rec_ready               582 to 609                     355 to 366
-rec_data                -135, 331                      -116, 217
-pld_valid               -74, 302                       -39, 184
-pld_ready               692 to 719                     435 to 456
-pld_data                -92, 324                       -80, 218
-swp_valid               633 to 655                     378 to 392
-swp_ready               -101, 314                      -65, 211
-swp_data                610 to 760                     367 to 440
-prd_valid               649 to 672                     384 to 394
-prd_ready               -141, 270                      -107, 194
-prd_data                588 to 724                     354 to 421
-rst_n                   setup 254                      setup 162
-scan_en                 setup 3226                     setup 2492
-test_mode               setup 272                      setup 172
-scan_in                 -251, 315                      -181, 218
-scan_out                532 to 658                     328 to 399
+rec_valid               -148, 331                      -112, 209
+rec_ready               588 to 621                     347 to 361
+rec_data                -117, 342                      -96, 213
+pld_valid               -116, 316                      -57, 180
+pld_ready               653 to 686                     397 to 417
+pld_data                -107, 340                      -71, 214
+swp_valid               625 to 653                     365 to 380
+swp_ready               -83, 335                       -40, 214
+swp_data                612 to 785                     359 to 442
+prd_valid               679 to 729                     397 to 410
+prd_ready               -156, 309                      -101, 199
+prd_data                588 to 765                     342 to 429
+rst_n                   setup 281                      setup 205
+scan_en                 setup 3202                     setup 2494
+test_mode               setup 298                      setup 215
+scan_in                 -250, 350                      -174, 210
+scan_out                542 to 621                     327 to 364
 ======================  =============================  =============================
 
-Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge). Clock-to-output runs over the group from the earliest value of the early model to the latest of the late model, at 10 fF (north, scan) or 15 fF (south) plus the pin's capacitance in the model. Note that the models are written without derates, so the parent's own derates act on them. An output's early clock-to-output is shorter than its late one by up to 20.8 ps at SS and 11.1 ps at FF (``rec_ready``), which is what a parent that read the late model alone would take as hold margin that the block does not have.
+Setup and hold are the worst over each group in ps (a negative setup lets the data arrive after the pin's edge). Clock-to-output runs over the group from the earliest value of the early model to the latest of the late model, at 10 fF (north, scan) or 15 fF (south) plus the pin's capacitance in the model. Note that the models are written without derates, so the parent's own derates act on them. An output's early clock-to-output is shorter than its late one by up to 26.9 ps at SS and 13.0 ps at FF (``rec_ready``), which is what a parent that read the late model alone would take as hold margin that the block does not have.
 
 Power
 -----
@@ -162,12 +162,12 @@ The supply pins are VDD and VSS, each 46 straps of 1.6 um on M9, 10 um apart acr
 figure                               value
 ===================================  =========================================
 supply                               0.63 V at SS, 0.77 V at FF
-power at the sustained workload      56.0 mW at TT
+power at the sustained workload      45.2 mW at TT
 SRAM share in that figure            1.5 mW for each bank, 12 mW in all
-static IR drop inside the block      0.96% on VDD, 1.14% on VSS
+static IR drop inside the block      1.17% on VDD, 0.89% on VSS
 ===================================  =========================================
 
-Power comes from the workload's activity on the final netlist, with the SRAMs at 1.5 mW each, so the SRAM share and the drop that rests on it are estimates. The drop is static, with every M9 pin shape of a rail taken as an ideal supply. The static drop limit is 3% per rail for the block and the parent together, since their drops add, so the parent's share is 2.04% on VDD and 1.86% on VSS.
+Power comes from the workload's activity on the final netlist, with the SRAMs at 1.5 mW each, so the SRAM share and the drop that rests on it are estimates. The drop is static, with every M9 pin shape of a rail taken as an ideal supply. The static drop limit is 3% per rail for the block and the parent together, since their drops add, so the parent's share is 1.83% on VDD and 2.11% on VSS.
 
 Scan
 ----
@@ -202,11 +202,11 @@ Read-back check
 
 ``make check-views`` reads the abstract into a fresh database with the kit's technology LEF and compares its outline, pin count, every pin's layer and position, and the supply pins with the block's. It holds both netlists to the database's instance count. It then times each corner's models around one instance in a small wrapper netlist in OpenSTA, the late model read with ``-max`` and the early one with ``-min``, with the clock, uncertainty, port delays and loads of the functional SDC. It compares setup and hold slack at every input, late and early slack at every output, and the clock insertion with the block's own timing at the same corner, from the final database with its SPEF. Every signal port is compared but ``clk``, ``rst_n`` (bounded in the flow by a path delay alone) and ``scan_en`` and ``test_mode`` (free in the models, without hold checks): 204 inputs and 140 outputs. Drivers and derates stay out on both sides. The tolerance is 10 ps.
 
-On the release 1.2 views (run 14) every compared slack and the insertion agreed with the block's own to 0.0 ps as printed (within 0.05 ps) at both corners. The check rejects an abstract without ``pld_data[17]``, a slow model whose setup at ``rec_data[0]`` is 1.5 times too large, and the slow late model read for hold as well, as release 1.1's models were made to be read (all 140 outputs then miss their early slack by 13.9 to 20.5 ps).
+On the release 1.3 views (run 17) every compared slack and the insertion agreed with the block's own to 0.0 ps as printed at both corners. The check rejects an abstract without ``pld_data[17]``, a slow model whose setup at ``rec_data[0]`` is 1.5 times too large, and the slow late model read for hold as well, as release 1.1's models were made to be read (all 140 outputs then miss their early slack, by 18.8 to 26.7 ps on the release 1.3 views).
 
 Open items
 ----------
 
 ``signoff run`` gives SIGNOFF PASS on the release database, with setup and hold met in both modes at SS, TT and FF, the deck and LVS clean within the kit's limits, and the drop within 3%, and every check of the project's own passes: the clock tree within the plan at SS and FF, every register file copy's slice at most 0.54 against 0.55, the register file group's slack, the SLVT share, the scan shift through all eight chains, the reset check and this read-back. Nothing is left open in the block's sign-off.
 
-Margins that the parent should know: hold at FF passes by 9.9 ps at ``u_decoder/cfg_coef[8]`` (inside the block) and at TT by 15.9 ps. A parent that times the block flat, with its netlist and SPEF, reads these paths itself and has only that margin for any difference between its timing and the block's. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.
+Margins that the parent should know: hold at FF passes by 9.8 ps at ``u_decoder/cfg_coef[26]`` (inside the block), at TT by 13.1 ps and at SS by 13.2 ps. A parent that times the block flat, with its netlist and SPEF, reads these paths itself and has only that margin for any difference between its timing and the block's. The SRAM paths, power and IR drop rest on a typical-only view and are estimates. The deck judged 66 of the die's 329 windows.

@@ -317,6 +317,17 @@ The register file's read and write-back paths form their own path group (``regfi
 
 Hold is repaired with a margin of 10 ps, for the flat timing of the parent, at both corners in each mode, on the extracted parasitics of the routed database. The ECO stage runs two repair rounds (clock leaves, slew and load, setup, hold) and then a hold-only pass, each in a session of its own, and each reroutes only the nets of the cells that it adds, resizes or moves. A round's repairs read new nets on estimates and its reroute comes after them, so the last step must repair hold alone and change as few nets as it can: in run 11 the last round's reroute moved an inverter ahead of ``u_decoder/cfg_coef[8]`` from +26.8 ps to -8.3 ps of hold at FF, after that round's hold repair had run. An electrical pass follows the hold pass. In run 15 the scan enable net of lane 1's gate clones, a BUFx24 with 69 loads, read 331 ps at their SE pins against 320 ps after the hold pass, and sign-off failed on it. The resizer times changed nets on estimates, which read that net at 260 ps after global routing and 85 ps after placement, so its slew repair in the rounds never saw it. The pass therefore puts a repeater on each net that the extracted timing finds over a slew or load limit, halfway from the driver to the centre of the farther half of the net's loads, runs the resizer's own slew and load repair and then hold in both modes, reroutes only what it changes, extracts again and stops the flow if any pin is still over a limit.
 
+Power
+-----
+
+Release 1.3 holds the power on the sustained workload to at most 50.0 mW at TT, as signoff measures it from the bench's activity on the final netlist, with 1.5 mW for each bank. Release 1.2 drew 56.02 mW and release 1.3 draws 45.18 mW (run 17). We read signoff's report apart by unit and kind with ``tools/power_breakdown.py`` (``make power-breakdown``), and each measure acts where that breakdown put the power:
+
+- branch padding of the clock tree behind the gates, in small delay cells (Clocks and constraints), 4.63 to 0.24 mW
+- the lanes' held registers and the write-back value register (Lane pipeline), with the lanes at 21.71 to 18.27 mW, the copies' buffers at 6.27 to 4.19 mW and the top level's at 0.98 to 0.44 mW
+- LVT cells in the register file copies (Clocks and constraints)
+
+Of the 45.18 mW, 12.29 mW is the banks' fixed share and their own Liberty power, 8.99 mW the lanes' logic, 5.88 mW the clock tree's buffers and 4.59 mW the registers' clock pins (an estimate). The multipliers and the read address trees switch with every operation that the workload issues, so they were left as they are.
+
 Power grid
 ----------
 
