@@ -27,7 +27,7 @@ Each release is named by two commits: the one whose RTL, constraints, flow and c
 | 1.0 | `b2a4945` | `9ce6cd3` | 9 | SIGNOFF PASS; two own checks missed by a hair (`runs/release.rst`) |
 | 1.1 | `feb395a` | `4256c7a` | 13 | SIGNOFF PASS, own checks passed (`runs/release_1_1.rst`) |
 | 1.2 | `8dc02bb` | `5194847` | 14 | SIGNOFF PASS, own checks passed; release 1.1's layout with new timing models (`runs/release_1_2.rst`) |
-| 1.3 | `0ca9a96` | the commit that holds this README | 15 and 17 | SIGNOFF PASS, own checks passed; power recovery (`runs/release_1_3.rst`) |
+| 1.3 | `0ca9a96` | `178ced7` | 15 and 17 | SIGNOFF PASS, own checks passed; power recovery (`runs/release_1_3.rst`) |
 
 ## Targets
 
@@ -75,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `8f082cd` with an empty HOME it passed in 14 minutes 19 seconds on this machine at the lowest priority beside run 15's detailed routing (8 threads for the flow, 4 for `signoff`), under the 20-minute target. Earlier: 17 minutes 59 seconds from `ee473e0`, idle; 17 minutes 2 seconds from `5194847` (release 1.2's record commit), idle; 18 minutes 54 seconds from `070efd2` on an idle machine; 20 minutes 19 seconds from `feb395a` beside run 13's detailed route; 20 minutes 7 seconds from `8dc02bb` at the lowest priority beside run 14's first stages. Later commits change only records and documents.
+It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `dce1b24` with an empty HOME it passed in 12 minutes 39 seconds on this machine at the lowest priority beside run 17's hold pass (8 threads for the flow, 4 for `signoff`), under the 20-minute target; later commits change only records, documents and the power breakdown tool, which CI does not run. Earlier: 14 minutes 19 seconds from `8f082cd` beside run 15's detailed routing; 17 minutes 59 seconds from `ee473e0`, idle; 17 minutes 2 seconds from `5194847` (release 1.2's record commit), idle; 18 minutes 54 seconds from `070efd2` on an idle machine; 20 minutes 19 seconds from `feb395a` beside run 13's detailed route; 20 minutes 7 seconds from `8dc02bb` at the lowest priority beside run 14's first stages. Later commits change only records and documents.
 
 `make signoff` builds everything from the sources (synthesis, scan, floorplan, grid, placement, clock tree, global and detailed routing, fill, extraction, two rounds of the ECO stage `flow/eco.tcl` on the routed database, its hold-only pass and the electrical pass `flow/eco_electrical.tcl`, the GDS and the hand-off views: GDS, LEF, late and early Liberty models at SS and FF, functional and physical netlists, SPEF and the SDC of each mode), reads the views back (`make check-views`), runs `signoff run signoff/jambolan_mcc.toml` whole, and then the project's own checks on the final database: the four-state reset check, a scan shift simulation through all eight chains, the SLVT share, the register file group's worst slack at SS, the clock tree's insertion and skew at SS and FF, and the floorplan check (each slice's utilization and every unit in its slice). Each own check is seen to fail on its bad input in `tests/cases`. Run 15 took 3 hours 1 minute from an empty build folder to the end of its checks: detailed routing 51 minutes, the ECO rounds 30 and 29, the hold pass 26, the views and checks 21, with a CI run beside detailed routing; run 17's restart from the hold pass took 1 hour 10 minutes, the electrical pass 24 of them (`runs/release_1_3.rst`). Run 14, the release 1.2 run, took 4 hours 9 minutes.
 
