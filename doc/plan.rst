@@ -18,7 +18,7 @@ mcc_decoder      record input buffer at the pins, opcode decode, field checks, C
                  coefficient register
 mcc_access       page state, SRAM read-modify-write, timestamp compare, load and        3,200
                  sweep word traffic, staging queue of pairs
-mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read       1,088 and
+mcc_banks        eight ``mcc_sram`` banks, shared address and data registers, read      1,088 and
                  multiplexer and read register                                          8 macros
 mcc_stream       load stream input and header match, sweep and product output           3,471
                  buffers at the pins, product capture and status
