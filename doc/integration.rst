@@ -107,7 +107,7 @@ The minimum reset is 8 cycles of a running ``clk``: ``rst_n`` must be sampled lo
 
 - the last transfer that the block takes is at e3, and ``rec_ready``, ``pld_ready``, ``swp_valid`` and ``prd_valid`` are low after e3;
 - the core is cleared at e4;
-- the core leaves reset from r4, the ready and valid outputs may rise after r5, and the first transfer is at r6.
+- the core leaves reset from r4, ``rec_ready`` rises after r5, and the first transfer is at r6.
 
 Each slice can be reset alone. It then forgets its open page, both challenges and every count, and its partners must send both challenges again before the next OPEN. A sweep or product page that the reset cut short is not finished, so the staging buffer must accept a page that stops early and start again at the next header.
 
@@ -189,6 +189,7 @@ The shift protocol at 100 MHz:
 - ``rst_n`` is held high while shifting.
 - ``clk`` runs at 10 ns, and the tester's input and output delays are 2 ns on every pin.
 - A load or unload takes at least 1,182 shift cycles.
+- After shifting, a functional reset with ``test_mode`` low (at least 8 cycles) is needed before normal operation.
 
 If the parent concatenates the chains of several slices, each hop from one slice's ``scan_out`` to the next slice's ``scan_in`` is timed with the models, the early one for hold.
 

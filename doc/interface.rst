@@ -10,10 +10,10 @@ Ports
 
 Every stream input is registered at its pin and every output comes straight from a flip-flop, except ``swp_ready`` and ``prd_ready``. Those two drive the enables of a two-entry output buffer at their own pins, because a registered ready would arrive one cycle after the transfer it controls.
 
-============  =====  ===  ==========================================================
+============  =====  ===  ==============================================================================================================
 port          width  dir  use
-============  =====  ===  ==========================================================
-clk           1      in   clock, 1,066 MHz in normal operation
+============  =====  ===  ==============================================================================================================
+clk           1      in   clock, 1,066 MHz in normal operation. It may stop in either phase, and the block holds its state meanwhile.
 rst_n         1      in   reset, active low, asynchronous at the pin
 rec_valid     1      in   record stream, north edge
 rec_ready     1      out
@@ -31,7 +31,7 @@ scan_en       1      in   scan shift enable, west edge
 test_mode     1      in   scan test mode, held low in normal operation
 scan_in       8      in   scan chain inputs
 scan_out      8      out  scan chain outputs
-============  =====  ===  ==========================================================
+============  =====  ===  ==============================================================================================================
 
 Every stream is valid/ready. A beat is transferred on a rising edge of ``clk`` at which both valid and ready are high. A source never withdraws valid or changes its data before the transfer. The block's own outputs keep this rule, except that a reset of the block withdraws ``swp_valid`` and ``prd_valid`` (see Reset), and the block expects it of its partners. The block never waits for ready before raising valid, and the partners must not wait for valid before raising ready.
 
@@ -79,7 +79,7 @@ bits      data word
 
 The header beat has the first mark set, the last mark clear, the page number in bits [18:0] and zeros in [61:19]. The block sends zeros there and ignores those bits on input. On input, a beat is a header only when its first mark is set and its last mark is clear. The fingerprinted address of word i of page n is n·2,048 + i.
 
-``swp_data`` carries no beat while ``swp_valid`` is low, but it is not free to change during a load. From the transfer of an OPEN until the last word of its load has been taken, ``swp_data`` holds its value while ``swp_valid`` stays low, because the block reads no bank word in that time.
+``swp_data`` carries no beat while ``swp_valid`` is low, but it is not free to change during a load. From the transfer of an OPEN until the last word of its load has been taken, ``swp_data`` changes only on an edge at which a sweep beat is taken, because the block reads no bank word in that time.
 
 Product stream
 --------------
@@ -122,10 +122,10 @@ Normal operation
 
 The block has three page states: idle, open and closing. It leaves reset idle, with neither challenge set.
 
-- **CFG_BETA, CFG_GAMMA in idle.** The challenge is taken and converted. Records that follow wait until the conversion is done. A challenge stays set until the next reset, and a new CFG of the same kind replaces it.
+- **CFG_BETA, CFG_GAMMA in idle.** The challenge is taken and converted. Records that follow wait until the conversion is done. Up to two of them can be taken into the record buffer meanwhile. A challenge stays set until the next reset, and a new CFG of the same kind replaces it.
 - **OPEN n in idle.** R and W are set to 1, and the block waits on the load stream for a header beat with page number n. Every beat before it is dropped and counted. The next 2,048 beats are the page's words. Each is stored and the tuple (n·2,048 + i, v_lo, v_hi, t) is folded into W. The block then moves to open. No record is taken from the OPEN until the load has been folded, so the record after OPEN always sees the loaded page.
 - **ACCESS in open, to the open page.** The stored word (v_old, t_old) is read. The access is a violation when t_old ≥ t. The new value and timestamp are then stored, whether or not there was a violation. The tuple (a, v_old, t_old) is folded into R and (a, v, t) into W.
-- **CLOSE in open.** The block finishes the accesses in flight and moves to closing. It sends the header with the page number on the sweep stream, then reads the 2,048 words in order, sends each one and folds (n·2,048 + i, v_lo, v_hi, t) into R. It then sends the six product beats and returns to idle when the status beat has been taken. The two streams are independent, so the product page can be offered while the last sweep words still wait for ``swp_ready``.
+- **CLOSE in open.** The block finishes the accesses in flight and moves to closing. It sends the header with the page number on the sweep stream, then reads the 2,048 words in order, sends each one and folds (n·2,048 + i, v_lo, v_hi, t) into R. It then sends the six product beats and returns to idle when the status beat has been taken. The two streams are independent, so the product page can be offered while up to two sweep words still wait for ``swp_ready``.
 
 Throughput
 ----------
@@ -163,7 +163,7 @@ Further cases:
 Reset
 -----
 
-``rst_n`` is sampled by a two-stage synchronizer. A third stage gives the core its synchronous reset, and a fourth releases the stream handshakes one cycle after the core. In scan test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge.
+``rst_n`` is sampled by a two-stage synchronizer. A third stage gives the core its synchronous reset, and a fourth releases the stream handshakes one cycle after the core. In scan test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the next edge. With e1 and r1 the edges defined below, the ready and valid outputs are then low after e1, a transfer at e1 is discarded, the core is cleared at e1 and leaves reset at r1, and the first transfer is at r2.
 
 Let e1 be the first rising edge at which ``rst_n`` is sampled low.
 
@@ -182,7 +182,7 @@ Let r1 be the first rising edge at which ``rst_n`` is sampled high after a reset
 event                                       edge
 ==========================================  =======================================
 core leaves reset                           updates from r4
-ready and valid outputs may rise            after r5
+``rec_ready`` rises                         after r5
 first transfer                              r6
 ==========================================  =======================================
 
