@@ -3,7 +3,7 @@ Jambolan-MCC integration notes
 
 Jambolan-MCC is an ASAP7 hard macro of 460.782 x 65.340 um that checks the memory consistency of one page stream. The accelerator places 32 of them, one per stream, each in a strip between its trace generator (north) and its page-staging buffer (south). One clock, ``clk``, runs the block at 938 ps. This note is for the engineer who places and connects the slices. What the ports do is specified in the interface note, and the block's own floorplan and clocking in the plan.
 
-Figures below are from release 1.3, whose database run 15 built from an empty build folder and run 17 finished from the hold pass on (see the README). ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left). Release 1.3 lowers the workload power from 56.0 to 45.2 mW, with the ports, budgets and outline of release 1.2.
+Figures below are from release 1.3, whose database run 18 built with one ``make signoff`` from an empty build folder. ``signoff run`` passes on it, and so does every check of the project's own (see Open items for the margins left). Release 1.3 lowers the workload power from 56.0 to 45.2 mW, with the ports, budgets and outline of release 1.2.
 
 Views
 -----
@@ -174,13 +174,14 @@ Scan
 
 Every flop is a scan flop (``SDFH``), stitched into eight chains between ``scan_in[k]`` and ``scan_out[k]``, all on the west edge. Chain k takes the k-th of eight horizontal bands of equal flop count, from the south. It runs east along the lower half of its band and back west along the upper half. After the clock tree each chain is reordered so that flops on one clock leaf are neighbours, and it keeps its flops. A synchronizer's first stage always sits directly in front of its second stage.
 
-=====  =====  =====  =====  =====  =====  =====  =====  =======
-chain  0      1      2      3      4      5      6      7      all
-=====  =====  =====  =====  =====  =====  =====  =====  =======
-flops  1,195  1,196  1,196  1,196  1,197  1,196  1,196  1,196  9,568
-=====  =====  =====  =====  =====  =====  =====  =====  =======
+========  =====  =====  =====  =====  =====  =====  =====  =====  =======
+chain     0      1      2      3      4      5      6      7      all
+========  =====  =====  =====  =====  =====  =====  =====  =====  =======
+flops     1,207  1,208  1,208  1,208  1,209  1,208  1,208  1,208  9,664
+inverts   yes    no     no     no     yes    no     no     no
+========  =====  =====  =====  =====  =====  =====  =====  =====  =======
 
-The lengths are those of the final netlist. ``SDFH`` has only an inverted output, so each chain's polarity depends on its flops and buffers. Chains 0 and 4 invert and the other six do not, and the scan shift simulation passed every chain on the final netlist.
+The lengths and polarities are those of the final netlist, as the stitch and the scan shift simulation read them. ``SDFH`` has only an inverted output, so each chain's polarity depends on its flops and inverters: a chain that inverts gives at ``scan_out`` the complement of the bit shifted in at ``scan_in``. The scan shift simulation passed every chain on the final netlist.
 
 The shift protocol at 100 MHz:
 
@@ -188,7 +189,7 @@ The shift protocol at 100 MHz:
 - ``scan_en`` is held high through the whole load and unload, which opens every clock gate.
 - ``rst_n`` is held high while shifting.
 - ``clk`` runs at 10 ns, and the tester's input and output delays are 2 ns on every pin.
-- A load or unload takes at least 1,182 shift cycles.
+- A load or unload takes at least 1,209 shift cycles, the length of the longest chain.
 - After shifting, a functional reset with ``test_mode`` low (at least 8 cycles) is needed before normal operation.
 
 If the parent concatenates the chains of several slices, each hop from one slice's ``scan_out`` to the next slice's ``scan_in`` is timed with the models, the early one for hold.
@@ -203,7 +204,7 @@ Read-back check
 
 ``make check-views`` reads the abstract into a fresh database with the kit's technology LEF and compares its outline, pin count, every pin's layer and position, and the supply pins with the block's. It holds both netlists to the database's instance count. It then times each corner's models around one instance in a small wrapper netlist in OpenSTA, the late model read with ``-max`` and the early one with ``-min``, with the clock, uncertainty, port delays and loads of the functional SDC. It compares setup and hold slack at every input, late and early slack at every output, and the clock insertion with the block's own timing at the same corner, from the final database with its SPEF. Every signal port is compared but ``clk``, ``rst_n`` (bounded in the flow by a path delay alone) and ``scan_en`` and ``test_mode`` (free in the models, without hold checks): 204 inputs and 140 outputs. Drivers and derates stay out on both sides. The tolerance is 10 ps.
 
-On the release 1.3 views (run 17) every compared slack and the insertion agreed with the block's own to 0.0 ps as printed at both corners. The check rejects an abstract without ``pld_data[17]``, a slow model whose setup at ``rec_data[0]`` is 1.5 times too large, and the slow late model read for hold as well, as release 1.1's models were made to be read (all 140 outputs then miss their early slack, by 18.8 to 26.7 ps on the release 1.3 views).
+On the release 1.3 views (run 18) every compared slack and the insertion agreed with the block's own to 0.0 ps as printed at both corners. The check rejects an abstract without ``pld_data[17]``, a slow model whose setup at ``rec_data[0]`` is 1.5 times too large, and the slow late model read for hold as well, as release 1.1's models were made to be read (all 140 outputs then miss their early slack, by 18.8 to 26.7 ps on the release 1.3 views).
 
 Open items
 ----------

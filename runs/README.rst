@@ -24,9 +24,10 @@ run  commit      stage reached         WNS (ps)     TNS (ps)    regfile WNS     
 15b  0dbca21     clock tree (trial)    +5.0         0           +248.4           -9.1    none      none    75,434  10,942    59.6%     22.9%  —
 15   1bdcf59     signoff, routed, ECO  +18.2        0           +100.3           +10.1   0         0       76,646  11,035    59.8%     13.5%  45.18
 16   599fbf2     ECO electrical pass   +17.8        0           +100.3           +10.1   0         —       75,950  —         —         —      —
-17   0ca9a96     release 1.3, signoff  +18.0        0           +100.3           +9.8    0         0       76,651  11,035    59.8%     13.5%  45.18
+17   0ca9a96     signoff, restart      +18.0        0           +100.3           +9.8    0         0       76,651  11,035    59.8%     13.5%  45.18
+18   0ca9a96     release 1.3, signoff  +18.0        0           +100.3           +9.8    0         0       76,651  11,035    59.8%     13.5%  45.18
 ===  ==========  ====================  ===========  ==========  ===============  ======  ========  ======  ======  ========  ========  =====  ======
 
-Runs 1 and 2 used flow scripts that were not yet committed, so their commit column names the RTL they placed. Trials 15a and 15b ran the clock tree stage alone on run 14's placement, with the release 1.2 RTL: 15a with a padding script that was not committed, 15b with the one of 1bdcf59. Run 15 built everything from an empty build folder at 1bdcf59, and sign-off failed on slew at seven pins (``electrical``). Runs 16 and 17 restarted run 15's ``make signoff`` from the hold pass, at 599fbf2 and 0ca9a96, on run 15's stages up to the ECO's second round. Run 16's electrical pass stopped on its own check, so its figures are the flow's. The power column is signoff's, at TT on the workload, where a run measured it. Cells and area are standard cells without the eight macros, after placement and repair. Utilization counts cells, taps and macros over the core. The first synthesis gave 60,389 cells with the macros at three lanes, and runs 1 to 4 had a die of 436.00 x 62.10 um (27,076 um2) with a 434.92 x 57.78 um core. With one register file copy per lane (run 5 on) synthesis gives 69,275 cells, and the die is 460.78 x 65.34 um (30,107 um2) with a 458.62 x 61.02 um core.
+Runs 1 and 2 used flow scripts that were not yet committed, so their commit column names the RTL they placed. Trials 15a and 15b ran the clock tree stage alone on run 14's placement, with the release 1.2 RTL: 15a with a padding script that was not committed, 15b with the one of 1bdcf59. Run 15 built everything from an empty build folder at 1bdcf59, and sign-off failed on slew at seven pins (``electrical``). Runs 16 and 17 restarted run 15's ``make signoff`` from the hold pass, at 599fbf2 and 0ca9a96, on run 15's stages up to the ECO's second round. Run 16's electrical pass stopped on its own check, so its figures are the flow's. Run 18, the release 1.3 run, built everything from an empty build folder at 0ca9a96 and repeated run 17's sign-off figures and layout exactly. The power column is signoff's, at TT on the workload, where a run measured it. Cells and area are standard cells without the eight macros, after placement and repair. Utilization counts cells, taps and macros over the core. The first synthesis gave 60,389 cells with the macros at three lanes, and runs 1 to 4 had a die of 436.00 x 62.10 um (27,076 um2) with a 434.92 x 57.78 um core. With one register file copy per lane (run 5 on) synthesis gives 69,275 cells, and the die is 460.78 x 65.34 um (30,107 um2) with a 458.62 x 61.02 um core.
 
-Records: run 1 in ``place_1.rst``, run 2 in ``place_2.rst``, run 3 in ``placement_met.rst``, run 4 in ``cts_trial.rst``, run 5 in ``regfile_copies.rst``, run 6 in ``first_route.rst``, run 7 in ``fenced_route.rst``, run 8 in ``leaf_route.rst``, run 9 (the release run, built from an empty build folder in a fresh clone) in ``release.rst``, runs 10 to 12 (``make signoff`` from a clean checkout, runs 11 and 12 on earlier runs' stages) in ``clean_run.rst``, run 13 (release 1.1) in ``release_1_1.rst``, run 14 (release 1.2) in ``release_1_2.rst``, runs 15 to 17 (release 1.3) in ``release_1_3.rst``, and release 1.2's power by unit and kind in ``power_1_2.rst``. Run 1's timing is not meaningful: its detailed placement never finished, and its global placement figures came from a view in which ``scan_en`` was one long buffer chain. The layout picture ``layout.png`` is run 17's final database (release 1.3), with cells coloured by unit and fill, decap and tap cells left out. Run 7's synthesis gave 68,458 cells with the macros (signoff's count; 68,466 in the synthesis report).
+Records: run 1 in ``place_1.rst``, run 2 in ``place_2.rst``, run 3 in ``placement_met.rst``, run 4 in ``cts_trial.rst``, run 5 in ``regfile_copies.rst``, run 6 in ``first_route.rst``, run 7 in ``fenced_route.rst``, run 8 in ``leaf_route.rst``, run 9 (the release run, built from an empty build folder in a fresh clone) in ``release.rst``, runs 10 to 12 (``make signoff`` from a clean checkout, runs 11 and 12 on earlier runs' stages) in ``clean_run.rst``, run 13 (release 1.1) in ``release_1_1.rst``, run 14 (release 1.2) in ``release_1_2.rst``, runs 15 to 18 (release 1.3) in ``release_1_3.rst``, and release 1.2's power by unit and kind in ``power_1_2.rst``. Run 1's timing is not meaningful: its detailed placement never finished, and its global placement figures came from a view in which ``scan_en`` was one long buffer chain. The layout picture ``layout.png`` is run 18's final database (release 1.3), with cells coloured by unit and fill, decap and tap cells left out. Run 7's synthesis gave 68,458 cells with the macros (signoff's count; 68,466 in the synthesis report).

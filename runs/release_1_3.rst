@@ -1,4 +1,4 @@
-Release 1.3 runs (runs 15 to 17)
+Release 1.3 runs (runs 15 to 18)
 ================================
 
 Why
@@ -32,14 +32,18 @@ Every own check and the views' read-back passed. The seven pins are six SE pins 
 
 Run 16 restarted run 15's ``make signoff`` in the same clone after a pull to 599fbf2, from 17:38 to 18:31. Make found only the final ECO step out of date, so it took run 15's stages up to the ECO's second round and ran the hold pass again, which gave run 15's figures, and then the electrical pass. That pass stopped the flow on its own end check: the slews at the six SE pins had not moved (340.6 ps at FF before and after). It had found 8 items over, but the resizer saw only two of them on its estimates, inserted 4 buffers in 3 nets, and left the scan enable net as it was. Read on its estimates after global routing the net gave 260 ps at ``lanes[1].u_lane/u_gate/u_icg/SE``, and after placement 85 ps, against 340 ps extracted.
 
-Commit 0ca9a96 therefore has the pass put a repeater on each net that the extracted timing finds over a limit, a BUFx12 halfway from the driver to the centre of the farther half of the net's loads, ahead of the resizer. A dry run of that step on run 15's database, stopped ahead of detailed routing, placed the same two repeaters as run 17. Run 17 restarted the same way at 0ca9a96, from 18:39 to 19:49 (1 hour 10 minutes): the hold pass 23 minutes, the electrical pass 24, the GDS 2 and the checks 21. The pass put a repeater on ``net2246`` for 35 of its 69 loads and one on ``pair_data[33]`` for its one load, the resizer added 3 buffers in 2 nets, no hold needed repair, and 187 nets were rerouted. After extraction no pin was over a limit. Nothing that the earlier stages read differs between 1bdcf59 and 0ca9a96, so a ``make signoff`` of 0ca9a96 from an empty folder would build run 15's stages again, but one was not run.
+Commit 0ca9a96 therefore has the pass put a repeater on each net that the extracted timing finds over a limit, a BUFx12 halfway from the driver to the centre of the farther half of the net's loads, ahead of the resizer. A dry run of that step on run 15's database, stopped ahead of detailed routing, placed the same two repeaters as run 17. Run 17 restarted the same way at 0ca9a96, from 18:39 to 19:49 (1 hour 10 minutes): the hold pass 23 minutes, the electrical pass 24, the GDS 2 and the checks 21. The pass put a repeater on ``net2246`` for 35 of its 69 loads and one on ``pair_data[33]`` for its one load, the resizer added 3 buffers in 2 nets, no hold needed repair, and 187 nets were rerouted. After extraction no pin was over a limit. Nothing that the earlier stages read differs between 1bdcf59 and 0ca9a96, so a ``make signoff`` of 0ca9a96 from an empty folder would build run 15's stages again. Run 18 below is that run.
 
 ``signoff run signoff/jambolan_mcc.toml --release`` ran in the same clone with its own output folder from 19:52 to 20:14, after run 17's ``--record`` had written its figures to ``runs/signoff.csv``. A CI run of dce1b24 (lowest priority, empty HOME) ran beside run 17's hold pass and passed in 12 minutes 39 seconds.
 
-The flow's own figures by stage, run 14 against runs 15 and 17 (slow corner, placement parasitics up to global route and extracted ones after):
+Run 18 is the release run. It built everything in a fresh clone at 0ca9a96, beside the project's folder, with an empty build folder, by one ``make signoff SIGNOFF_ARGS=--record`` at 8 threads a stage, from 02:42 to 06:38 on the next day (3 hours 56 minutes). Synthesis took 3 minutes, the stages to detailed placement 5, the tree 6, global route 5 (no overflow), detailed routing 56 to 0 violations, finish 3, ECO round 1 34, round 2 34, the hold pass 34, the electrical pass 30, the GDS under 1, and the views and checks, side by side, 26. A CI run of f617b8a (lowest priority, empty HOME) ran beside synthesis to the clock tree and passed in 16 minutes 42 seconds. The stage times are longer than run 15's on a machine of the same kind; the stage figures are not.
+
+Run 18 repeated run 17's results exactly. The ``runs/signoff.csv`` that its ``--record`` wrote is byte for byte the one that run 17's wrote. The layout picture drawn from its final database is byte for byte ``layout.png``. ``tools/worst_paths.py`` on its ``timing`` folder prints the table under Worst paths unchanged, and ``tools/power_breakdown.py`` on its report prints every row of the tables under Power unchanged. Its flow's stage figures are those of the table below, its sign-off figures and own checks those under Verdicts, and its scan chains are 1,207, 1,208, 1,208, 1,208, 1,209, 1,208, 1,208 and 1,208 flops (9,664 in all), with chains 0 and 4 inverting.
+
+The flow's own figures by stage, run 14 against runs 15, 17 and 18 (slow corner, placement parasitics up to global route and extracted ones after):
 
 ===================  =====================================  =====================================
-stage                run 14: setup, regfile, hold (ps)      runs 15 and 17: setup, regfile, hold
+stage                run 14: setup, regfile, hold (ps)      runs 15 to 18: setup, regfile, hold
 ===================  =====================================  =====================================
 detailed placement   +10.6, +258.8, -12.1                   +5.1, +233.9, -12.9
 clock tree           -3.3, +248.4, -1.6                     +9.7, +150.3, -4.5
@@ -58,21 +62,23 @@ Synthesis gave 68,050 cells with the macros (run 14: 68,458), and the floorplan 
 Verdicts
 --------
 
-Run 17's ``make signoff`` gave::
+Runs 17 and 18 each gave, from ``make signoff``::
 
     SIGNOFF PASS jambolan_mcc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and exited 0, with ``run: passed``, ``own: passed`` and ``views: passed``. ``--record`` wrote its 18 figures to ``runs/signoff.csv`` (power 45.18 mW against 56.02, setup +18.0 ps, hold +9.8 ps, 68,042 synthesized cells, 715,025 um of wire). ``signoff run --release`` gave::
+and exited 0, with ``run: passed``, ``own: passed`` and ``views: passed``. ``--record`` wrote the 18 figures to ``runs/signoff.csv`` (power 45.18 mW against 56.02, setup +18.0 ps, hold +9.8 ps, 68,042 synthesized cells, 715,025 um of wire). ``signoff run --release`` after each, in the same clone with its own output folder, gave::
 
     SIGNOFF PASS jambolan_mcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with ``record`` passed (20 of 20 items).
+with ``record`` passed (20 of 20 items). Run 18's ``--release`` ran from 06:43 to 07:08.
+
+The figures below are run 18's, and run 17's were the same.
 
 Sign-off read setup +18.0 ps at SS, +111.1 ps at TT and +163.3 ps at FF, and hold +13.2, +13.1 and +9.8 ps. Port skew was 17.4 ps at SS (limit 46.9), the clock pin slew 28.0 ps at TT (limit 60), the IR drop 1.17% on VDD and 0.89% on VSS, and the deck found no marker beyond a stock block's rules on the 66 windows it judged. Coverage was 99.5% of lines and 97.3% of branches, and mutants 30 of 30 and 20 of 20 in control logic, with one control mutant in the new enables (``code != ADDEND_ACC`` in lane 1's ``g_addend_b[3].load``) set aside by signoff as changing only unused reads.
 
 Own checks, each after its bad input failed as it must: the four-state reset check (XCHECK PASS), the scan shift through all eight chains (1,207 to 1,209 flops, 0 wrong bits), the SLVT share (13.5%, 10,376 of 76,651 cells), the register file group (setup +100.3 ps at SS; hold +13.2 ps at SS and +8.9 ps at FF), the clock tree check at SS (mean 487.4 ps, 462.8 to 523.1 ps, skew 60.3 ps, port registers within 18.7 ps of the mean) and at FF (mean 298.4 ps, skew 51.1 ps, 19.1 ps), and the floorplan check (copies at 0.53, 0.54 and 0.52 against 0.55, every unit in its slice). The views' read-back rejected its three bad inputs and agreed with the block to 0.0 ps as printed at SS and FF on all 204 inputs and 140 outputs, early and late.
 
-What was not run: a ``make signoff`` of 0ca9a96 from an empty build folder, and a test that the held registers stay quiet (RC-18).
+What was not run: a test that the held registers stay quiet (RC-18).
 
 Power
 -----
@@ -103,7 +109,7 @@ top level                      0.98           0.44           -0.54
 - The copies' buffers fell from 6.27 to 4.19 mW and the top level's from 0.98 to 0.44 mW, most of it the write data trees and their repeaters along the strip, which now switch only on a write-back or a capture. Part of it is the copies' LVT cells, which we did not separate.
 - The macros did not change, so 12.29 of the 45.18 mW stay fixed. The largest part left that the block can act on is the logic (11.92 mW, 8.99 of it in the three lanes) and the tree buffers (5.88 mW).
 
-The full tables for run 17 follow, as the tool printed them.
+The full tables for run 18 follow, as the tool printed them; run 17 gave the same.
 
 .. table:: Workload power by unit and kind at TT (mW). Columns ahead of leakage are dynamic power. Register clock pins are an estimate. For each flop cell, the flops whose output never toggles and whose clock pin sees at least 90% of the clock's transitions give a median internal energy per clock transition, and each flop is charged that energy times its own clock pin density, up to its internal power. The flops column holds the rest. Macros include the 1.5 mW that signoff adds for each SRAM. Energy taken from another flop cell: SDFHx1_ASAP7_75t_SL from SDFHx1_ASAP7_75t_L, SDFHx2_ASAP7_75t_L from SDFHx1_ASAP7_75t_L.
 
@@ -188,7 +194,7 @@ The full tables for run 17 follow, as the tool printed them.
 Worst paths
 -----------
 
-The worst path of each of signoff's setup and hold reports, both modes at every corner, as ``tools/worst_paths.py`` prints it from run 17's ``timing`` folder. Shift mode's setup is against its 100 MHz clock.
+The worst path of each of signoff's setup and hold reports, both modes at every corner, as ``tools/worst_paths.py`` prints it from run 18's ``timing`` folder, the same as from run 17's. Shift mode's setup is against its 100 MHz clock.
 
 =====  ======  =====  ==========  =======  ============================================================  ============================================================
 mode   corner  check  slack (ps)  group    startpoint                                                    endpoint

@@ -4,11 +4,11 @@ Jambolan-MCC is the memory-consistency checker slice of a zero-knowledge prover 
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final routed database of run 17 (release 1.3, commit `0ca9a96`); cells coloured by unit: banks (grey) in four mirrored pairs at the west end with the bank logic (yellow) in their channels, access (orange), decoder (red) and stream logic (light green) in the rows above them, then the sequencer (cyan) and, west to east, register file copy 0 (purple), lane 0 (blue), copy 1 (light purple), lane 1 (green), copy 2 (dark purple) and lane 2 (magenta), each in its own slice.
+The picture is the final routed database of run 18 (release 1.3, commit `0ca9a96`); cells coloured by unit: banks (grey) in four mirrored pairs at the west end with the bank logic (yellow) in their channels, access (orange), decoder (red) and stream logic (light green) in the rows above them, then the sequencer (cyan) and, west to east, register file copy 0 (purple), lane 0 (blue), copy 1 (light purple), lane 1 (green), copy 2 (dark purple) and lane 2 (magenta), each in its own slice.
 
 ## Status
 
-**Release 1.3 is signed off.** Its RTL, constraints, flow and checks are those of commit `0ca9a96`, and the commits after it change only records, documents and the power breakdown tool, which reads signoff's report after a run. Its database was built in two steps (see What is not closed): run 15 built everything from an empty build folder in a fresh clone at `1bdcf59` with one `make signoff SIGNOFF_ARGS=--record`, whose sign-off failed on slew at seven pins, and run 17 restarted that `make signoff` at `0ca9a96` from the hold pass, with the electrical pass added. Run 17 gave SIGNOFF PASS from `signoff run` (28 checks passed, `lock` included) and passed every own check; `signoff run --release` then gave SIGNOFF PASS (29 checks passed, `record` included). `signoff/pending` is empty. The figures of the table below are run 17's (`runs/release_1_3.rst`) against run 14's, and the hand-off views and integration notes (`doc/integration.rst`) are those of release 1.3.
+**Release 1.3 is signed off.** Its RTL, constraints, flow and checks are those of commit `0ca9a96`, and the commits after it change only records, documents and the power breakdown tool, which reads signoff's report after a run. Run 18, one `make signoff SIGNOFF_ARGS=--record` from an empty build folder in a clean checkout of `0ca9a96`, gave SIGNOFF PASS from `signoff run` (28 checks passed, `lock` included) and passed every own check and the views' read-back; `signoff run --release` then gave SIGNOFF PASS (29 checks passed, `record` included). `signoff/pending` is empty. The figures of the table below are run 18's (`runs/release_1_3.rst`) against run 14's, and the hand-off views and integration notes (`doc/integration.rst`) are those of release 1.3.
 
 Release 1.3 lowers the power on the sustained workload from 56.02 mW to 45.18 mW at TT, with the same outline, clock, port budgets and throughput. The changes act at the causes that the breakdown of release 1.2's power report showed (`runs/power_1_2.rst`):
 
@@ -27,11 +27,11 @@ Each release is named by two commits: the one whose RTL, constraints, flow and c
 | 1.0 | `b2a4945` | `9ce6cd3` | 9 | SIGNOFF PASS; two own checks missed by a hair (`runs/release.rst`) |
 | 1.1 | `feb395a` | `4256c7a` | 13 | SIGNOFF PASS, own checks passed (`runs/release_1_1.rst`) |
 | 1.2 | `8dc02bb` | `5194847` | 14 | SIGNOFF PASS, own checks passed; release 1.1's layout with new timing models (`runs/release_1_2.rst`) |
-| 1.3 | `0ca9a96` | `178ced7` | 15 and 17 | SIGNOFF PASS, own checks passed; power recovery (`runs/release_1_3.rst`) |
+| 1.3 | `0ca9a96` | RECORD | 18 | SIGNOFF PASS, own checks passed; power recovery (`runs/release_1_3.rst`) |
 
 ## Targets
 
-| target | specification | release 1.2: run 14, commit `8dc02bb` | release 1.3: run 17, commit `0ca9a96` | source |
+| target | specification | release 1.2: run 14, commit `8dc02bb` | release 1.3: run 18, commit `0ca9a96` | source |
 | --- | --- | --- | --- | --- |
 | period | 938 ps | 938 ps | 938 ps | every run |
 | power at TT on the workload | ≤ 50.0 mW (release 1.3 target), 1.5 mW a bank | 56.02 mW | 45.18 mW | signoff |
@@ -52,14 +52,13 @@ Each release is named by two commits: the one whose RTL, constraints, flow and c
 
 Margins against release 1.2: setup at SS +18.0 ps (+15.1), at TT +111.1 (+110.0), at FF +163.3 (+163.5); hold at SS +13.2 ps (+21.8), at TT +13.1 (+15.9), at FF +9.8 (+9.9); the `regfile` group +100.3 ps (+213.8), its hold +13.2 ps at SS (+25.4) and +8.9 ps at FF (+9.3); port skew 17.4 ps (21.1); clock skew 60.3 ps (51.9) against the plan's 100; IR drop on VDD 1.17% (0.96%) and on VSS 0.89% (1.14%) against 3%. Release 1.2's figures are in parentheses. Slack stays positive everywhere; the `regfile` group spent 113 ps on the LVT copies and the padding behind the entry gates.
 
-In run 17's `make signoff` every check of `signoff run` passed: lock, design, bench, coverage (99.5% of lines, 97.3% of branches), mutants (30 of 30, and 20 of 20 in control logic, with one more in the new enables set aside by signoff as changing only unused reads), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Every own check passed: the four-state reset check, the scan shift simulation through all eight chains, the SLVT share, the register file slack, the views' read-back, the clock tree check at SS and FF and the floorplan check.
+In run 18's `make signoff` every check of `signoff run` passed: lock, design, bench, coverage (99.5% of lines, 97.3% of branches), mutants (30 of 30, and 20 of 20 in control logic, with one more in the new enables set aside by signoff as changing only unused reads), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Every own check passed: the four-state reset check, the scan shift simulation through all eight chains, the SLVT share, the register file slack, the views' read-back, the clock tree check at SS and FF and the floorplan check.
 
 Earlier releases: release 1.2 had release 1.1's layout with new timing models that give each output its early and late clock-to-output; release 1.1 rebuilt release 1.0's design with the flow fixed at the cause of each miss that later runs found (`runs/clean_run.rst`); release 1.0 missed two own checks by a hair (one port register 30.7 ps from the mean clock arrival against the plan's 30 ps, and copy 1's slice at 0.5504 against 0.55). RTL freeze holds, with the outline fixed at a die of 460.782 x 65.340 um (30,107.5 um2, 7.05:1) and a core of 458.622 x 61.020 um. After freeze the register file's read address registers moved into each copy and its write selects are sent decoded (RC-7 to RC-11), the clock plan changed with run 7's measured reasons (RC-12 to RC-16), and release 1.3's power changes were reviewed as RC-17 to RC-20.
 
 What is not closed:
 
 - Nothing of the sign-off is open on release 1.3.
-- Release 1.3 was built in two steps, not in one `make signoff` from an empty folder. Run 15's `make signoff` at `1bdcf59` failed one check, `electrical`, on six SE pins of lane 1's gate clones (331 ps at SS against 320 ps) and one D pin, which its last reroutes had taken past the limit. Commit `599fbf2` added an electrical pass after the hold pass, and run 16 restarted from the hold pass, but its resizer, timing on estimates, did not see the net, and the pass stopped on its own check. Commit `0ca9a96` has the pass put repeaters on the nets that the extracted timing finds over a limit, and run 17 restarted run 15's `make signoff` from the hold pass and passed. Run 15's stages up to the ECO's second round are those that `0ca9a96` builds, since nothing they read changed, and at 8 threads a stage the flow repeats exactly, but a `make signoff` of `0ca9a96` from an empty folder was not run.
 - Margins. Hold at FF passes by 9.8 ps (`u_decoder/cfg_coef[26]`), by 13.1 ps at TT and 13.2 ps at SS; a parent's flat timing may read it 4 to 6 ps worse. The `regfile` group keeps 100.3 ps of setup slack, less than half of release 1.2's. The deck judged 66 of the die's 329 windows. The SRAMs have a typical-only view, so their paths, the power and the drop are estimates.
 - The tree stage decides where a branch's padding goes from the enable's slack before any padding, with no bound on the padding itself (RC-17). The stage's setup repair and sign-off cover the result, but a branch with more padding than its enable's slack would be put behind its gate.
 - No test shows that the held lane registers stay quiet: the testbench is locked for this release, the gating changes no output, and signoff sets such mutants aside (RC-18). The gates' activity in the workload and the power figure are the only evidence.
@@ -75,9 +74,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `dce1b24` with an empty HOME it passed in 12 minutes 39 seconds on this machine at the lowest priority beside run 17's hold pass (8 threads for the flow, 4 for `signoff`), under the 20-minute target; later commits change only records, documents and the power breakdown tool, which CI does not run. Earlier: 14 minutes 19 seconds from `8f082cd` beside run 15's detailed routing; 17 minutes 59 seconds from `ee473e0`, idle; 17 minutes 2 seconds from `5194847` (release 1.2's record commit), idle; 18 minutes 54 seconds from `070efd2` on an idle machine; 20 minutes 19 seconds from `feb395a` beside run 13's detailed route; 20 minutes 7 seconds from `8dc02bb` at the lowest priority beside run 14's first stages. Later commits change only records and documents.
+It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `f617b8a` with an empty HOME it passed in 16 minutes 42 seconds on this machine at the lowest priority beside run 18's first stages, synthesis to the clock tree (8 threads for the flow, 4 for `signoff`), under the 20-minute target; later commits change only records and documents.
 
-`make signoff` builds everything from the sources (synthesis, scan, floorplan, grid, placement, clock tree, global and detailed routing, fill, extraction, two rounds of the ECO stage `flow/eco.tcl` on the routed database, its hold-only pass and the electrical pass `flow/eco_electrical.tcl`, the GDS and the hand-off views: GDS, LEF, late and early Liberty models at SS and FF, functional and physical netlists, SPEF and the SDC of each mode), reads the views back (`make check-views`), runs `signoff run signoff/jambolan_mcc.toml` whole, and then the project's own checks on the final database: the four-state reset check, a scan shift simulation through all eight chains, the SLVT share, the register file group's worst slack at SS, the clock tree's insertion and skew at SS and FF, and the floorplan check (each slice's utilization and every unit in its slice). Each own check is seen to fail on its bad input in `tests/cases`. Run 15 took 3 hours 1 minute from an empty build folder to the end of its checks: detailed routing 51 minutes, the ECO rounds 30 and 29, the hold pass 26, the views and checks 21, with a CI run beside detailed routing; run 17's restart from the hold pass took 1 hour 10 minutes, the electrical pass 24 of them (`runs/release_1_3.rst`). Run 14, the release 1.2 run, took 4 hours 9 minutes.
+`make signoff` builds everything from the sources (synthesis, scan, floorplan, grid, placement, clock tree, global and detailed routing, fill, extraction, two rounds of the ECO stage `flow/eco.tcl` on the routed database, its hold-only pass and the electrical pass `flow/eco_electrical.tcl`, the GDS and the hand-off views: GDS, LEF, late and early Liberty models at SS and FF, functional and physical netlists, SPEF and the SDC of each mode), reads the views back (`make check-views`), runs `signoff run signoff/jambolan_mcc.toml` whole, and then the project's own checks on the final database: the four-state reset check, a scan shift simulation through all eight chains, the SLVT share, the register file group's worst slack at SS, the clock tree's insertion and skew at SS and FF, and the floorplan check (each slice's utilization and every unit in its slice). Each own check is seen to fail on its bad input in `tests/cases`. Run 18 took 3 hours 56 minutes from an empty build folder to the end of its checks: detailed routing 56 minutes, the ECO rounds 34 and 34, the hold pass 34, the electrical pass 30, the views and checks 26 (`runs/release_1_3.rst`).
 
 Other targets: `make bench` (the testbench alone), `make power-breakdown` (the workload power by unit and kind from signoff's report, after `make signoff`), `make model` (Murphi models, outside CI), `make place`, `make cts`, `make global-route`, `make route`, `make finish`, `make eco`, `make views`, `make check-views`, and `make own-checks CHECK_DB=...`. The integration notes for the parent are in `doc/integration.rst`.
 
