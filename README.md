@@ -27,7 +27,7 @@ Each release is named by two commits: the one whose RTL, constraints, flow and c
 | 1.0 | `b2a4945` | `9ce6cd3` | 9 | SIGNOFF PASS; two own checks missed by a hair (`runs/release.rst`) |
 | 1.1 | `feb395a` | `4256c7a` | 13 | SIGNOFF PASS, own checks passed (`runs/release_1_1.rst`) |
 | 1.2 | `8dc02bb` | `5194847` | 14 | SIGNOFF PASS, own checks passed; release 1.1's layout with new timing models (`runs/release_1_2.rst`) |
-| 1.3 | `0ca9a96` | RECORD | 18 | SIGNOFF PASS, own checks passed; power recovery (`runs/release_1_3.rst`) |
+| 1.3 | `0ca9a96` | `0091154` | 18 | SIGNOFF PASS, own checks passed; power recovery (`runs/release_1_3.rst`) |
 
 ## Targets
 
