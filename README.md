@@ -20,7 +20,7 @@ The RTL change after freeze was reviewed with the requirements and the changed p
 
 ## Releases
 
-Each release is named by two commits: the one whose RTL, constraints, flow and checks built it, and the one that holds its record. To rebuild a release, clone the repository, check out its flow commit, make `build/` an empty folder, and run `make signoff`. At 8 threads a stage the flow repeats exactly (run 14 repeated run 13's stage reports and final DEF byte for byte).
+Each release is named by two commits: the one whose RTL, constraints, flow and checks built it, and the one that holds its record. To rebuild a release, clone the repository, check out its flow commit, make `build/` an empty folder, and run `make signoff`. At 8 threads a stage the flow repeats exactly (run 14 repeated run 13's stage reports and final DEF byte for byte, and run 18 repeated the stage figures, sign-off record and layout picture of runs 15 and 17).
 
 | release | flow commit | record commit | run | sign-off |
 | --- | --- | --- | --- | --- |
