@@ -74,7 +74,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `f617b8a` with an empty HOME it passed in 16 minutes 42 seconds on this machine at the lowest priority beside run 18's first stages, synthesis to the clock tree (8 threads for the flow, 4 for `signoff`), under the 20-minute target; later commits change only records and documents.
+It lints the RTL, regenerates and compares the known-answer vectors and the schedule tables, runs the four-state reset check, runs `signoff` on the sources (lock, design, bench, coverage, mutants), synthesizes and places the block through scan stitching and detailed placement, holds the result to the floorplan and scan targets (each east unit in its slice), and runs `signoff --early` on it. From a clean clone of commit `0db7dfd` with an empty HOME it passed in 14 minutes 57 seconds on this machine, idle (8 threads for the flow, 4 for `signoff`), under the 20-minute target, and from `f617b8a` in 16 minutes 42 seconds at the lowest priority beside run 18's first stages; later commits change only the README.
 
 `make signoff` builds everything from the sources (synthesis, scan, floorplan, grid, placement, clock tree, global and detailed routing, fill, extraction, two rounds of the ECO stage `flow/eco.tcl` on the routed database, its hold-only pass and the electrical pass `flow/eco_electrical.tcl`, the GDS and the hand-off views: GDS, LEF, late and early Liberty models at SS and FF, functional and physical netlists, SPEF and the SDC of each mode), reads the views back (`make check-views`), runs `signoff run signoff/jambolan_mcc.toml` whole, and then the project's own checks on the final database: the four-state reset check, a scan shift simulation through all eight chains, the SLVT share, the register file group's worst slack at SS, the clock tree's insertion and skew at SS and FF, and the floorplan check (each slice's utilization and every unit in its slice). Each own check is seen to fail on its bad input in `tests/cases`. Run 18 took 3 hours 56 minutes from an empty build folder to the end of its checks: detailed routing 56 minutes, the ECO rounds 34 and 34, the hold pass 34, the electrical pass 30, the views and checks 26 (`runs/release_1_3.rst`).
 
